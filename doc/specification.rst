@@ -819,11 +819,12 @@ counts in *Zambezi-PCT interface*, section Ports.
      - 8.0
      - M5 and M7, alternating
    * - South
-     - 68 µm to the first line-buffer macro, clocks in the middle
+     - 68 to 76 µm (up to the first line-buffer macro), with ``core_clk``
+       and ``scan_clk*`` at 70 to 74 µm
      - ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_*``
      - 40
-     - about 4
-     - M5
+     - 6.5
+     - M5 and M7, alternating
    * - East
      - the strip of rows between the two rows of line-buffer macros
      - ``ahb_*``
@@ -840,6 +841,9 @@ counts in *Zambezi-PCT interface*, section Ports.
 On the north edge 529 pins on two layers put one pin each 0.29 µm on each
 layer, six M5 tracks (48 nm pitch) or 4.6 M7 tracks (64 nm pitch).
 
+The clock muxes are placed with the clock tree in the two lowest rows, right
+above the scan clock ports.
+
 Macros
 ~~~~~~
 
@@ -849,9 +853,14 @@ notch corner that reads it. Its nine macros stand as columns flush with the east
 edge: five on the south edge, flipped top to bottom, and four against the
 notch's south edge. No vertical line crosses two macros, so every cut through
 the quarter keeps about 47 µm of rows open for the 1,152 write and read data
-nets. Each macro's pins face a channel that opens onto a strip of rows (about
-19 µm) between the two rows, where the data nets leave westward and the read
-data turns north round the notch corner to the merge and the response register.
+nets. Each macro's pins face a channel that opens onto the strip of rows
+between the two rows, where the data nets leave westward and the read data
+turns north round the notch corner to the merge and the response register.
+The channel in front of each pin edge must be at least 8 µm wide, free of
+macros and inside the core, over the height of the macro and the strip. The
+strip must be at least 18 µm high between the macros and hold at least 14 µm of
+rows that run the width of the line buffer (8.36, 18.98 and 14.58 µm in run
+place-6).
 An earlier arrangement in two aligned rows of five and four, mirrored in pairs
 to share pin channels, sent the nets of eight macros across the western macros
 and overflowed 884 global-route edges (run place-4). This one leaves 4 (run
@@ -860,9 +869,10 @@ place-5, ``runs/congestion.rst``).
 The consumer log and the error source take their records from the response
 register, so they are placed in the north-west against the notch's west edge.
 The two log macros are stacked from the north edge downward (67.2 µm), with
-their pins facing west. The three macros together are 84 µm long, more than the
-78 µm of that edge, so the error-source macro is placed west of the lower log
-macro, mirrored, and shares its pin channel.
+their pins facing west. The error-source macro is stacked below them, also
+facing west. The three macros together are 84 µm long, more than the 75 µm of
+that edge inside the core, so the error-source macro ends 8.9 µm below the
+notch corner.
 
 In functional and capture modes the macro clock pins are taken from the tree at
 least 60 ps ahead of the registers that drive them at FF (94 ps or more at SS).

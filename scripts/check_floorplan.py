@@ -21,7 +21,11 @@ TOP_SIGNAL_LAYER = "M7"
 SUPPLY_NETS = ("VDD", "VSS")
 LINE_BUFFER = "fakeregfile_64x64"
 WEST_FACING = ("fakeregfile_128x64", "fakeregfile_32x46")
-PIN_CHANNEL_UM = 10.0
+LOWER_MACROS = 5
+UPPER_MACROS = 4
+PIN_CHANNEL_UM = 8.0
+STRIP_UM = 18.0
+STRIP_ROWS_UM = 14.0
 
 # edge of every port, and the stretch of it in um from its south or west end (None for the l's own edge)
 SIDES = [
@@ -29,7 +33,8 @@ SIDES = [
     (r"(wb|alloc)_", "west", None),
     (r"(rsp_|viral$)", "north", None),
     (r"ahb_", "east", None),
-    (r"(core_clk|core_rst_n|test_mode|scan_)", "south", "east half"),
+    (r"(core_clk$|scan_clk)", "south", (70.0, 74.0)),
+    (r"(core_rst_n|test_mode|scan_)", "south", (68.0, 76.0)),
 ]
 
 
@@ -135,8 +140,6 @@ def check_pins(block, report, die, notch, dbu):
             misplaced[f"are on the {edge} edge, not the {side} edge"].append(name)
         elif (edge == "north" and along > notch[0]) or (edge == "east" and along > notch[1]):
             misplaced[f"lie on the notch, not on the l's {edge} edge"].append(name)
-        elif stretch == "east half" and along < notch[0]:
-            misplaced[f"lie on the west half of the {edge} edge, not the east half"].append(name)
         elif isinstance(stretch, tuple) and not stretch[0] * dbu <= along - die[0] <= stretch[1] * dbu:
             misplaced[f"lie outside {stretch[0]:g} to {stretch[1]:g} um of the {edge} edge"].append(name)
     for problem, names in sorted(misplaced.items()):
@@ -179,29 +182,75 @@ def check_macros(block, report, notch, dbu):
         if not notch[0] - 2 * dbu <= east <= notch[0] or inst.getBBox().yMax() <= notch[1]:
             report.fail(f"{inst.getName()} does not stand against the notch's west edge")
 
-    # line buffer under the notch, mirrored in pairs around a shared pin channel
-    paired = set()
+    # line buffer rows under the notch
+    core = box(block.getCoreArea())
+    macro_rows = {"lower": [], "upper": []}
     for inst in buffer:
         outline = box(inst.getBBox())
         if outline[0] < notch[0] - dbu or outline[3] > notch[1] + dbu:
             report.fail(f"{inst.getName()} does not lie under the notch")
         if pin_side(inst) not in ("east", "west"):
             report.fail(f"{inst.getName()} ({inst.getOrient()}) has its pins on the {pin_side(inst)}")
-    for west in buffer:
-        for east in buffer:
-            if pin_side(west) != "east" or pin_side(east) != "west":
+        if outline[1] - core[1] <= dbu:
+            macro_rows["lower"].append(inst)
+        elif notch[1] - outline[3] <= dbu:
+            macro_rows["upper"].append(inst)
+        else:
+            report.fail(f"{inst.getName()} stands neither on the south edge nor against the notch")
+    if len(macro_rows["lower"]) != LOWER_MACROS or len(macro_rows["upper"]) != UPPER_MACROS:
+        report.fail(f"{len(macro_rows['lower'])} line buffer macros stand on the south edge and {len(macro_rows['upper'])}"
+                    f" against the notch, not {LOWER_MACROS} and {UPPER_MACROS}")
+    if not macro_rows["lower"] or not macro_rows["upper"]:
+        report.fail("the line buffer has no strip between two rows")
+        return
+
+    # columns, flush with the east edge
+    spans = sorted((inst.getBBox().xMin(), inst.getBBox().xMax(), inst.getName()) for inst in buffer)
+    reach = None
+    for start, end, name in spans:
+        if reach is not None and start < reach[0]:
+            report.fail(f"{name} shares a column with {reach[1]}")
+        if reach is None or end > reach[0]:
+            reach = (end, name)
+    west = spans[0][0]
+    east = max(end for _, end, _ in spans)
+    if core[2] - east > dbu:
+        report.fail(f"the line buffer ends {(core[2] - east) / dbu:.2f} um short of the east edge")
+
+    # strip of rows between the two rows
+    bottom = max(inst.getBBox().yMax() for inst in macro_rows["lower"])
+    top = min(inst.getBBox().yMin() for inst in macro_rows["upper"])
+    strip_rows = sum(row.getBBox().yMax() - row.getBBox().yMin() for row in block.getRows()
+                     if row.getBBox().yMin() >= bottom and row.getBBox().yMax() <= top
+                     and row.getBBox().xMin() <= west and row.getBBox().xMax() >= east)
+    if top - bottom < STRIP_UM * dbu:
+        report.fail(f"the strip between the line buffer rows is {(top - bottom) / dbu:.2f} um high, less than {STRIP_UM:g} um")
+    if strip_rows < STRIP_ROWS_UM * dbu:
+        report.fail(f"the strip holds {strip_rows / dbu:.2f} um of rows across the line buffer, less than {STRIP_ROWS_UM:g} um")
+
+    # pin channels onto the strip
+    others = [(inst.getName(), box(inst.getBBox())) for inst in macros]
+    narrowest = None
+    for level, members in macro_rows.items():
+        for inst in members:
+            outline = box(inst.getBBox())
+            low, high = (outline[1], top) if level == "lower" else (bottom, outline[3])
+            side = pin_side(inst)
+            if side not in ("east", "west"):
                 continue
-            gap = east.getBBox().xMin() - west.getBBox().xMax()
-            rows_meet = min(west.getBBox().yMax(), east.getBBox().yMax()) > max(west.getBBox().yMin(), east.getBBox().yMin())
-            if rows_meet and 0 < gap <= PIN_CHANNEL_UM * dbu:
-                paired |= {west.getName(), east.getName()}
-    single = [inst for inst in buffer if inst.getName() not in paired]
-    for inst in single:
-        if pin_side(inst) != "west":
-            report.fail(f"{inst.getName()} shares no pin channel and faces {pin_side(inst)}, away from its logic")
-    if len(single) > 1:
-        report.fail(f"{len(single)} line buffer macros share no pin channel (at most one may face west alone)")
-    report.info(f"macros: {len(buffer)} line buffer ({len(paired) // 2} facing pairs), {len(logs)} log and error source")
+            beside = [other for name, other in others
+                      if name != inst.getName() and min(other[3], high) > max(other[1], low)]
+            if side == "west":
+                width = min([outline[0] - core[0]] + [max(0, outline[0] - other[2]) for other in beside if other[0] < outline[0]])
+            else:
+                width = min([core[2] - outline[2]] + [max(0, other[0] - outline[2]) for other in beside if other[2] > outline[2]])
+            if width < PIN_CHANNEL_UM * dbu:
+                report.fail(f"{inst.getName()} ({inst.getOrient()}) faces {side} into a channel {width / dbu:.2f} um wide,"
+                            f" less than {PIN_CHANNEL_UM:g} um")
+            narrowest = width if narrowest is None else min(narrowest, width)
+    report.info(f"macros: {len(buffer)} line buffer ({len(macro_rows['lower'])} on the south edge, {len(macro_rows['upper'])} against"
+                f" the notch), strip {(top - bottom) / dbu:.2f} um high with {strip_rows / dbu:.2f} um of rows,"
+                f" pin channels {(narrowest or 0) / dbu:.2f} um or wider, {len(logs)} log and error source")
 
 
 def trace_chains(block, report):

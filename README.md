@@ -72,9 +72,6 @@ Open, each listed in `signoff/pending` with its figure:
   and the full sign-off run have not been completed. The first pass of the clock
   tree and global route is in `runs/backend_first_pass.rst`. Timing repair stalled
   with both corners loaded, and the group spread missed its budget.
-- The floorplan check still holds two targets of the plan that the new macro
-  columns give up: macros paired on shared pin channels, and the clock and test
-  pins on the east half of the south edge.
 
 The design is not signed off.
 
