@@ -4,12 +4,14 @@ SIGNOFF_JOBS ?= 2
 OPENROAD ?= openroad
 CI_DIR := build/ci
 
-.PHONY: test function bench-trace early check-floorplan reset-sim signoff
+.PHONY: test function bench-trace early check-floorplan check-floorplan-negative reset-sim signoff \
+    scan-description scan-description-check
 
-test: function bench-trace model-test flow-place early check-floorplan reset-sim
+test: function bench-trace model-test flow-place early check-floorplan check-floorplan-negative scan-description-check reset-sim
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/views.mk
 include tb/tb.mk
 
 include model/model.mk
@@ -24,7 +26,7 @@ define own_check
 endef
 
 function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_DIR)/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 # the bench's traces replayed through the reference model
 bench-trace: function
@@ -38,10 +40,80 @@ check-floorplan: flow-place
 	$(call own_check,check_floorplan,$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py \
 	    $(FLOW_DIR)/3_place.odb --chains $(FLOW_DIR)/scan_chains.txt)
 
+# copies of the placed design with one clock pin or one line-buffer macro out of place, which the floorplan
+# check must reject with the named message
+FLOORPLAN_CHECK_DIR := build/floorplan_check
+
+define floorplan_negative
+	@mkdir -p $(FLOORPLAN_CHECK_DIR)
+	@FLOORPLAN_IN=$(FLOW_DIR)/3_place.odb FLOORPLAN_OUT=$(FLOORPLAN_CHECK_DIR)/$(1).odb \
+	    $(OPENROAD) -no_splash -exit tests/cases/floorplan_$(1).tcl > $(FLOORPLAN_CHECK_DIR)/$(1).log 2>&1 \
+	    || { cat $(FLOORPLAN_CHECK_DIR)/$(1).log; echo "floorplan_$(1): the bad floorplan was not written"; exit 1; }
+	@status=0; $(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py $(FLOORPLAN_CHECK_DIR)/$(1).odb \
+	    > $(FLOORPLAN_CHECK_DIR)/$(1).txt 2>&1 || status=$$?; \
+	grep 'FAIL' $(FLOORPLAN_CHECK_DIR)/$(1).txt; \
+	if [ $$status -eq 0 ]; then echo "floorplan_$(1): the check passed a bad floorplan"; exit 1; fi; \
+	grep -q 'FAIL: .*$(2)' $(FLOORPLAN_CHECK_DIR)/$(1).txt \
+	    || { echo "floorplan_$(1): the check failed, but not with '$(2)'"; exit 1; }; \
+	echo "floorplan_$(1): rejected as expected"
+endef
+
+check-floorplan-negative: flow-place
+	$(call floorplan_negative,bad_pin,outside 70 to 74 um of the south edge)
+	$(call floorplan_negative,bad_macro,into a channel)
+
+# the chain description handed to test is committed, and must equal what the placement stitched
+SCAN_DESCRIPTION := doc/handoff/scan_chains.txt
+SCAN_DESCRIPTION_HEADER := \# generated from $(FLOW_DIR)/scan_chains.txt, which flow/scan_stitch.tcl writes at placement (make scan-description)
+
+scan-description: flow-place
+	@{ echo '$(SCAN_DESCRIPTION_HEADER)'; cat $(FLOW_DIR)/scan_chains.txt; } > $(SCAN_DESCRIPTION)
+	python3 scripts/check_chains.py $(SCAN_DESCRIPTION)
+
+scan-description-check: flow-place
+	@{ echo '$(SCAN_DESCRIPTION_HEADER)'; cat $(FLOW_DIR)/scan_chains.txt; } | cmp -s - $(SCAN_DESCRIPTION) \
+	    || { echo "$(SCAN_DESCRIPTION) differs from $(FLOW_DIR)/scan_chains.txt: run make scan-description"; exit 1; }
+	@echo "$(SCAN_DESCRIPTION) matches the placed chains"
+
 reset-sim:
 	$(call own_check,reset_sim,scripts/reset_sim.sh)
 
-# full sign-off on the routed design, then the project's own checks
+# full sign-off on the routed design, then the project's own checks, which run whatever the verdict
 signoff: finish
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/zambezi_pct
-	$(MAKE) ownchecks
+	@status=0; \
+	python3 scripts/power_sources.py $(FLOW_DIR)/bumps.csv --out signoff/zambezi_pct.power.toml --check || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/zambezi_pct || status=1; \
+	$(MAKE) --no-print-directory -k signoff-own || status=1; \
+	exit $$status
+
+# own checks on the final layout
+SIGNOFF_OWN := own-shift-arrivals own-clock-report own-vt-mix own-hold-buffers own-scan-shift-sim own-shift-ir \
+    own-chains own-utilization reset-sim
+.PHONY: signoff-own $(SIGNOFF_OWN)
+
+signoff-own: $(SIGNOFF_OWN)
+
+own-shift-arrivals:
+	$(call own_check,shift_arrivals,$(MAKE) --no-print-directory shift-arrivals)
+
+own-clock-report:
+	$(call own_check,clock_report,$(MAKE) --no-print-directory clock-report)
+
+own-vt-mix:
+	$(call own_check,vt_mix,$(MAKE) --no-print-directory vt-mix)
+
+own-hold-buffers:
+	$(call own_check,hold_buffers,$(MAKE) --no-print-directory hold-buffers)
+
+own-scan-shift-sim:
+	$(call own_check,scan_shift_sim,$(MAKE) --no-print-directory scan-shift-sim)
+
+own-shift-ir:
+	$(call own_check,shift_ir,$(MAKE) --no-print-directory shift-ir)
+
+own-chains:
+	$(call own_check,check_chains,python3 scripts/check_chains.py $(FLOW_DIR)/scan_chains.txt)
+
+own-utilization:
+	$(call own_check,check_floorplan,$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py \
+	    $(FLOW_DIR)/6_final.odb --chains $(FLOW_DIR)/scan_chains.txt)

@@ -1,5 +1,8 @@
-include = "signoff/zambezi_pct.limits.toml"
+include = ["signoff/zambezi_pct.limits.toml", "signoff/zambezi_pct.power.toml"]
 design = "design.json"
+
+# each check on the routed block's 40,000 instances and 12 macros takes several minutes
+patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
@@ -29,6 +32,17 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["tb/models/fakeregfile_32x46.sv"]
+
+# functional power over the workload's steady window, with the macros' specified power
+# (feed points in signoff/zambezi_pct.power.toml)
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+macro_mw.fakeregfile_64x64 = 1.5
+macro_mw.fakeregfile_128x64 = 1.5
+macro_mw.fakeregfile_32x46 = 0.8
 
 # resets
 [[crossing]]

@@ -2026,9 +2026,11 @@ module zambezi_pct_tb;
       end
       if (c == warmup) begin
         count_window = 1'b1;
+        $display("FIGURE workload_start_ns %0.1f", $realtime);
       end
       if (c == warmup + steady) begin
         count_window = 1'b0;
+        $display("FIGURE workload_end_ns %0.1f", $realtime);
       end
       @(core_step);
     end
