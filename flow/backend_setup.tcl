@@ -42,6 +42,17 @@ proc read_physical_views {} {
     }
 }
 
+proc read_flow_sdc {} {
+    read_sdc $::env(FLOW_SDC)
+
+    # test_mode and scan_en stay free in the flow sdc, so their paths also run through the select pins of
+    # the group clock muxes into every clock pin of the trees. the select only switches with the clocks
+    # stopped, so those arcs are disabled here, where they made repair_timing stall
+    foreach pin {A2 B2} {
+        set_disable_timing -from $pin -to Y [get_cells {u_clock_mux_*.u_clock_select}]
+    }
+}
+
 proc set_backend_rc {} {
     source $::env(FLOW_PLATFORM)/setRC.tcl
     set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1

@@ -5,7 +5,7 @@ read_corners {ss ff}
 read_physical_views
 read_db $flow_dir/3_place.odb
 set ::clock_tree_built 0
-read_sdc $::env(FLOW_SDC)
+read_flow_sdc
 set_backend_rc
 set_dont_use [get_lib_cells $::env(FLOW_DONT_USE)]
 begin_report cts.txt
@@ -119,6 +119,7 @@ foreach input $functional_inputs {
 repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+write_db $flow_dir/4_0_built.odb
 
 # group balance
 # delay buffers go between each mux and its tree until its mean shift arrival is nearest the latest group's
@@ -137,11 +138,13 @@ proc group_means {} {
     return $means
 }
 
+# insert_buffer appends a number to the name it is given, so the name it returns is kept
 proc add_balance_buffer {tree index} {
     set mux [[ord::get_db_block] findInst u_clock_mux_$tree.u_clock_select]
     lassign [$mux getLocation] x y
-    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [[[$mux findITerm Y] getNet] getName] \
-        -buffer_name balance_${tree}_$index -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [[[$mux findITerm Y] getNet] getName] \
+        -buffer_name balance_${tree}_$index -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+    dict set ::balance_buffers $tree $index [get_full_name $buffer]
 }
 
 proc take_out_buffer {name} {
@@ -158,6 +161,17 @@ proc take_out_buffer {name} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
 }
+
+# macro lead
+# every group tree gets the same string of buffers below the point where the macro gates are hung, which
+# moves all flops later against the macro clock pins and leaves the groups as balanced as before
+set lead_buffers 7
+foreach tree [dict keys $tree_clocks] {
+    for {set index 0} {$index < $lead_buffers} {incr index} {
+        add_balance_buffer $tree lead_$index
+    }
+}
+estimate_parasitics -placement
 
 set means [group_means]
 set target cam_low
@@ -195,10 +209,10 @@ foreach tree $others {
         }
     }
     if {$best_count < 2} {
-        take_out_buffer balance_${tree}_1
+        take_out_buffer [dict get $balance_buffers $tree 1]
     }
     if {$best_count < 1} {
-        take_out_buffer balance_${tree}_0
+        take_out_buffer [dict get $balance_buffers $tree 0]
     }
     for {set index 2} {$index < $best_count} {incr index} {
         add_balance_buffer $tree $index
@@ -206,6 +220,7 @@ foreach tree $others {
     dict set balance_counts $tree $best_count
 }
 dict set balance_counts $target 0
+
 estimate_parasitics -placement
 set means [group_means]
 dict for {tree clock} $tree_clocks {
@@ -230,6 +245,40 @@ dict for {gate loads} $macro_gates {
     }
     lassign [dict get $macro_roots $gate] driver pin
     [$gate_inst findITerm CLK] connect [[[$block findInst $driver] findITerm $pin] getNet]
+}
+
+# the macro gates get a buffer of their own at each mux, away from the tree's root, and each gate stands
+# at the centre of the clock pins it drives
+dict for {gate loads} $macro_gates {
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+        lassign $load macro pin
+        set box [[[$block findInst $macro] findITerm $pin] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set gate_inst [$block findInst $gate]
+    $gate_inst setLocation [expr {round($x / [llength $loads])}] [expr {round($y / [llength $loads])}]
+    $gate_inst setPlacementStatus PLACED
+}
+estimate_parasitics -placement
+foreach tree {cam_low cam_high front back fabric} {
+    set mux [$block findInst u_clock_mux_$tree.u_clock_select]
+    set net [[$mux findITerm Y] getNet]
+    set gate_pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[dict exists $macro_gates [$inst getName]]} {
+            lappend gate_pins {*}[get_pins [$inst getName]/CLK]
+        }
+    }
+    if {[llength $gate_pins] == 0} {
+        continue
+    }
+    lassign [$mux getLocation] x y
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [$net getName] -load_pins $gate_pins \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name macro_root_$tree
 }
 
 # each macro clock pin is about 25 fF, so every pin gets a buffer of its own beside it
@@ -261,14 +310,19 @@ write_db $flow_dir/4_0_tree.odb
 
 # port budgets follow the tree
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_flow_sdc
 estimate_parasitics -placement
 backend_report cts.txt [format "tree built: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f ps" \
     [slack_ps max] [tns_ps max] \
     [slack_ps min] [tns_ps min]]
 
-# timing repair is left out for now: with both corners loaded, repair_timing sat in its first iteration
-# for over ten minutes, for setup (also when held to the worst path) and for hold alike
+# timing repair at both corners
+repair_timing -setup -repair_tns 100 -max_passes 50 -verbose
+backend_report cts.txt [format "setup repaired: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f ps" \
+    [slack_ps max] [tns_ps max] [slack_ps min] [tns_ps min]]
+repair_timing -hold -hold_margin 0 -max_buffer_percent 12 -verbose
+backend_report cts.txt [format "hold repaired: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f ps" \
+    [slack_ps max] [tns_ps max] [slack_ps min] [tns_ps min]]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -4,7 +4,7 @@ read_corners {ss ff}
 read_physical_views
 read_db $flow_dir/5_1_grt.odb
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_flow_sdc
 set_backend_rc
 begin_report drt.txt
 

@@ -4,7 +4,7 @@ read_corners {ss ff}
 read_physical_views
 read_db $flow_dir/4_cts.odb
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_flow_sdc
 set_backend_rc
 set_dont_use [get_lib_cells $::env(FLOW_DONT_USE)]
 begin_report grt.txt

@@ -9,6 +9,15 @@ read_db $flow_dir/6_final.odb
 read_spef $flow_dir/6_final.spef
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
+
+# with SE held at 1 OpenSTA passes no rising edge through the clock gates, so their flops would lose their
+# clocks in shift. scan_en is freed at the port and held at the scan flops and the group muxes instead
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SE"]
+    set_case_analysis 0 [get_pins -of_objects [get_cells {u_clock_mux_*.u_clock_select}] -filter "name == A2"]
+    set_case_analysis 1 [get_pins -of_objects [get_cells {u_clock_mux_*.u_clock_select}] -filter "name == B2"]
+}
 set name timing_${mode}_$corner.txt
 begin_report $name
 
