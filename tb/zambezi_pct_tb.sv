@@ -420,6 +420,11 @@ module zambezi_pct_tb;
     return 0;
   endfunction
 
+  // outputs hold their power-up state until the first core reset has passed the synchronizer
+  function automatic logic power_up(input longint at);
+    return core_release_edge < 0 && reset_age(at) <= 4;
+  endfunction
+
   function automatic int live_entries();
     int n;
     n = 0;
@@ -824,6 +829,9 @@ module zambezi_pct_tb;
 
     // responses of lines taken just before a core reset may still leave
     if (in_core_reset) begin
+      if (power_up(at)) begin
+        return;
+      end
       if (rsp_valid) begin
         $display("TRACE %0d RSP %03x %x %0d %0128x", at, rsp_id, rsp_poison, rsp_viral, rsp_data);
         if (reset_age(at) > 4 || !have) begin
@@ -980,7 +988,7 @@ module zambezi_pct_tb;
       end
       last_viral = viral;
     end
-    if (rr_ready === 1'b1 && wb_ready === 1'b1) begin
+    if (!power_up(at) && rr_ready === 1'b1 && wb_ready === 1'b1) begin
       fail("rr_ready and wb_ready both high");
     end
     if (in_core_reset) begin
@@ -1249,9 +1257,12 @@ module zambezi_pct_tb;
     ahb_register_effect(q, r);
   endfunction
 
+  // the fabric reset was low at the rising edge before this falling edge
+  logic fabric_reset_seen = 1'b0;
+
   always @(negedge ahb_hclk) begin
     logic was_low;
-    was_low = !ahb_hresetn;
+    was_low = !ahb_hresetn && fabric_reset_seen;
 
     // fabric reset driven here so that it is released on this clock
     if (fabric_reset_request) begin
@@ -1280,6 +1291,7 @@ module zambezi_pct_tb;
     if (was_low && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
       fail("ahb_hreadyout low or ahb_hresp high during the fabric reset");
     end
+    fabric_reset_seen = !ahb_hresetn;
     if (!ahb_hresetn) begin
       if (ahb_data_busy) begin
         ahb_finish(ahb_data, 1'b1, 1'b0, '0);
