@@ -49,10 +49,12 @@ proc place_root_cell {name x_center row} {
     set width [[$inst getMaster] getWidth]
     set x [ord::microns_to_dbu $core_lx]
     set x [expr {$x + round(([ord::microns_to_dbu $x_center] - $width / 2 - $x) / double($site)) * $site}]
-    set y [ord::microns_to_dbu [expr {$core_ly + $row * 0.27}]]
-    set x [free_site $x $y $width]
+    set rows [lsort -integer -unique -index 0 [lmap site_row [$block getRows] {list [lindex [$site_row getOrigin] 1] [$site_row getOrient]}]]
+    lassign [lindex $rows $row] y orient
+    # the placer pads every cell by a site on each side, and the legality check holds these cells to it
+    set x [expr {[free_site [expr {$x - $site}] $y [expr {$width + 2 * $site}]] + $site}]
+    $inst setOrient $orient
     $inst setLocation $x $y
-    $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
     $inst setPlacementStatus FIRM
 }
 
@@ -70,6 +72,7 @@ set x [expr {[port_x scan_clk3] + 1.0}]
 place_root_cell u_clock_mux_fabric.u_clock_select $x 0
 place_root_cell u_clock_mux_fabric.u_select_inv $x 1
 detailed_placement
+check_placement -verbose
 
 # macro clocks
 # the macro gates and clock pins stay off the register tree while it is built, so the builder does not
@@ -320,7 +323,11 @@ backend_report cts.txt [format "tree built: setup wns %.1f tns %.1f, hold wns %.
 repair_timing -setup -repair_tns 100 -max_passes 50 -verbose
 backend_report cts.txt [format "setup repaired: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f ps" \
     [slack_ps max] [tns_ps max] [slack_ps min] [tns_ps min]]
-repair_timing -hold -hold_margin 0 -max_buffer_percent 12 -verbose
+# hold repair is held to 5% of the instances, about 2,000 buffers, to bound its run time; what it leaves
+# is reported below and repaired after routing
+if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 5 -verbose} message]} {
+    backend_report cts.txt "hold repair stopped: $message"
+}
 backend_report cts.txt [format "hold repaired: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f ps" \
     [slack_ps max] [tns_ps max] [slack_ps min] [tns_ps min]]
 detailed_placement
