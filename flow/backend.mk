@@ -11,15 +11,23 @@ BACKEND_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
     $(foreach macro,$(FLOW_MACROS),$(FLOW_PLATFORM)/lef/$(macro).lef)
 BACKEND_GDS := $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-.PHONY: cts route-global route finish finish-views backend-reports backend-image
+.PHONY: cts-tree cts route-global route finish finish-views backend-reports backend-image
 
-cts: flow-place
-	@$(FLOW_STAMP) --stage cts --stamp $(FLOW_DIR)/4_cts.stamp --log $(FLOW_DIR)/logs/4_cts.log \
+cts-tree: flow-place
+	@$(FLOW_STAMP) --stage cts --stamp $(FLOW_DIR)/4_0_tree.stamp --log $(FLOW_DIR)/logs/4_0_tree.log \
 	    --inputs $(FLOW_DIR)/3_place.odb $(BACKEND_SETUP) $(FLOW_SDC) flow/cts.tcl flow/clock_measure.tcl \
 	    --settings THREADS=$(BACKEND_THREADS) \
-	    --outputs $(FLOW_DIR)/4_cts.odb \
+	    --outputs $(FLOW_DIR)/4_0_tree.odb \
 	    -- $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/cts.tcl
 	@cat $(FLOW_DIR)/reports/cts.txt
+
+cts: cts-tree
+	@$(FLOW_STAMP) --stage cts-repair --stamp $(FLOW_DIR)/4_cts.stamp --log $(FLOW_DIR)/logs/4_1_repair.log \
+	    --inputs $(FLOW_DIR)/4_0_tree.odb $(BACKEND_SETUP) $(FLOW_SDC) flow/cts_repair.tcl \
+	    --settings THREADS=$(BACKEND_THREADS) \
+	    --outputs $(FLOW_DIR)/4_cts.odb \
+	    -- $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/cts_repair.tcl
+	@cat $(FLOW_DIR)/reports/cts_repair.txt
 
 route-global: cts
 	@$(FLOW_STAMP) --stage grt --stamp $(FLOW_DIR)/5_1_grt.stamp --log $(FLOW_DIR)/logs/5_1_grt.log \

@@ -44,6 +44,12 @@ macro_mw.fakeregfile_64x64 = 1.5
 macro_mw.fakeregfile_128x64 = 1.5
 macro_mw.fakeregfile_32x46 = 0.8
 
+# ports that the slave does not need
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "only word accesses at word offsets are served, so the byte address is ignored, and a sequential transfer is taken like a non-sequential one (Zambezi-PCT interface, section Registers)"
+
 # resets
 [[crossing]]
 scheme = "reset"

@@ -1,0 +1,58 @@
+source [file join [file dirname [info script]] backend_setup.tcl]
+
+read_corners {ss ff}
+read_physical_views
+read_db $flow_dir/4_0_tree.odb
+set_backend_rc
+set_dont_use [get_lib_cells $::env(FLOW_DONT_USE)]
+begin_report cts_repair.txt
+set block [ord::get_db_block]
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_flow_sdc
+estimate_parasitics -placement
+backend_report cts_repair.txt [format "tree built: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f ps" \
+    [slack_ps max] [tns_ps max] \
+    [slack_ps min] [tns_ps min]]
+
+# timing repair at both corners
+# setup repair crawled at about 40 s an iteration once the worst slack was near -25 ps, so it is held to
+# 100 iterations; what it leaves is listed and taken up after routing
+repair_timing -setup -repair_tns 100 -max_iterations 100 -verbose
+backend_report cts_repair.txt [format "setup repaired: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f ps" \
+    [slack_ps max] [tns_ps max] [slack_ps min] [tns_ps min]]
+# hold repair is held to 5% of the instances, about 2,000 buffers, to bound its run time; what it leaves
+# is reported below and repaired after routing
+if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 5 -verbose} message]} {
+    backend_report cts_repair.txt "hold repair stopped: $message"
+}
+backend_report cts_repair.txt [format "hold repaired: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f ps" \
+    [slack_ps max] [tns_ps max] [slack_ps min] [tns_ps min]]
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+backend_report cts_repair.txt [format "legalized: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f ps" \
+    [slack_ps max] [tns_ps max] \
+    [slack_ps min] [tns_ps min]]
+
+# hold buffers
+set hold_area 0.0
+set hold_count 0
+set logic_area 0.0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} {
+        continue
+    }
+    set area [cell_area $inst]
+    set logic_area [expr {$logic_area + $area}]
+    if {[string match hold* [$inst getName]]} {
+        set hold_area [expr {$hold_area + $area}]
+        incr hold_count
+    }
+}
+backend_report cts_repair.txt [format "hold buffers %d, %.1f um2, %.2f%% of %.1f um2 cell area" \
+    $hold_count $hold_area [expr {100.0 * $hold_area / $logic_area}] $logic_area]
+
+write_db $flow_dir/4_cts.odb
