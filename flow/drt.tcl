@@ -13,9 +13,10 @@ if {![grt::have_routes]} {
 }
 
 # detailed route, signals held to M2 to M7 as in global route
+set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $flow_dir/reports/drt_violations.rpt \
-    -bottom_routing_layer M2 -top_routing_layer M7 \
     -droute_end_iter 64 -or_seed 1 -verbose 1
+write_db $flow_dir/5_2_route_nofill.odb
 
 # asap7 has no antenna rules and no diode cell, so a violation here cannot be repaired and stops the run
 set antennas [check_antennas -report_file $flow_dir/reports/drt_antennas.txt]
@@ -26,7 +27,8 @@ if {$antennas > 0} {
 
 # fill
 # plain fillers only: decap cells added after routing can break spacing to the wires
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# rows hold both thresholds, and a gap beside an slvt cell takes an slvt filler
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

@@ -2,7 +2,9 @@ Runs
 ====
 
 Each row is one run of the flow that decided something. Slack is setup at SS with
-the flow constraints (``constraints/flow.sdc``), ideal clocks before the tree.
+the flow constraints (``constraints/flow.sdc``), ideal clocks before the tree
+and propagated clocks after it, both corners loaded. Hold is the worst hold slack
+at the same point.
 Overflow is the global-route overflow count. Area is the standard-cell area
 without taps and macros. A dash means the stage did not produce the figure.
 
@@ -99,3 +101,63 @@ without taps and macros. A dash means the stage did not produce the figure.
      - -
      - 6,348.1
      - :doc:`congestion`
+   * - cts-2
+     - 2c5fba4
+     - clock tree, stopped in the group balance
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`backend_full_pass`
+   * - cts-3
+     - 2c5fba4, balance fix
+     - clock tree, repair stopped by hand
+     - +0.2
+     - 0
+     - -58.4
+     - -
+     - -
+     - -
+     - :doc:`backend_full_pass`
+   * - cts-4
+     - c023452 (scratch copy)
+     - clock tree, six lead buffers
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`backend_full_pass`
+   * - cts-5
+     - 2241494
+     - clock tree, repair stopped by hand
+     - -23.5
+     - -
+     - -100.4
+     - -
+     - -
+     - -
+     - :doc:`backend_full_pass`
+   * - cts-6
+     - bf0d446
+     - timing repair after the tree
+     - +22.0
+     - 0
+     - -81.2
+     - -
+     - -
+     - 6,898.4
+     - :doc:`backend_full_pass`
+   * - route-1
+     - bf0d446, drt fix
+     - global route, detailed route
+     - -31.8 (global route)
+     - -385.6
+     - -90.2
+     - 0
+     - @DRC@
+     - @AREA@
+     - :doc:`backend_full_pass`
