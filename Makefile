@@ -115,5 +115,5 @@ own-chains:
 	$(call own_check,check_chains,python3 scripts/check_chains.py $(FLOW_DIR)/scan_chains.txt)
 
 own-utilization:
-	$(call own_check,check_floorplan,$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py \
+	$(call own_check,final_utilization,$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py \
 	    $(FLOW_DIR)/6_final.odb --chains $(FLOW_DIR)/scan_chains.txt)

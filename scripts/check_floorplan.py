@@ -105,7 +105,9 @@ def check_outline(block, report, dbu):
 
     # utilization of the l
     core_area = (core[2] - core[0]) * (core[3] - core[1]) - overlap(core, notch)
-    used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts())
+    # fillers only close the rows, so they are not counted as used
+    used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
+               if inst.getMaster().getType() != "CORE_SPACER")
     utilization = 100.0 * used / core_area
     report.info(f"utilization of the l-shaped core {utilization:.1f}% ({used / dbu / dbu:.0f} of {core_area / dbu / dbu:.0f} um2,"
                 f" target {UTILIZATION_PCT:g}%)")

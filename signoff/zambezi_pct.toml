@@ -37,7 +37,7 @@ model = ["tb/models/fakeregfile_32x46.sv"]
 # (feed points in signoff/zambezi_pct.power.toml)
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 macro_mw.fakeregfile_64x64 = 1.5
@@ -86,6 +86,13 @@ scheme = "synchroniser"
 from = ["u_core_reset_sync.stage2"]
 to = ["u_cdc.u_core_reset_sync.stage1"]
 reason = "core reset state seen by the fabric domain, which holds a new request while it is high"
+
+# chain 0 ends on a register of the request bundle
+[[crossing]]
+scheme = "other"
+from = ["u_ahb_regs.req_wdata"]
+to = ["scan_out[0]"]
+reason = "scan_out[0] is the end of scan chain 0, which stops on u_ahb_regs.req_wdata[2]; outside shift the port only shows that register and nothing in the core domain takes it"
 
 [[crossing]]
 scheme = "qualified"
