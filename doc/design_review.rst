@@ -114,7 +114,7 @@ Review of the plan
        with matched scan clock routes, the trees are balanced at SS and FF,
        and the spread is budgeted at 50 ps with OCV.
      - Shift-group arrival report at SS and FF (after the clock tree)
-     - first pass only (run cts-1): spread 68 ps at SS and 135 ps with OCV, over the 50 ps budget; open
+     - run on the routed design (route-2, commit 3a7c33a): group means within 11.2 ps at SS and 5.0 ps at FF, but with OCV the spread is 152.9 ps at SS and 95.3 ps at FF, the gaps 143.7 to 173.3 ps and the span 962.2 ps at SS; open, listed in ``signoff/pending``
    * - 8
      - The locked limit of 96,000 cells lets synthesis hold up to 144,000
        cells, three times the planned 48,000.
@@ -135,7 +135,7 @@ Review of the plan
        M8 and M9 straps, M7 straps under every bump and feed points over each
        pad. The bump spacing of each rail is stated in the specification.
      - IR estimate on the floorplan, sign-off ``ir``
-     - estimate run (place-4): VSS 1.95%, VDD 1.13%; sign-off ir not run yet
+     - estimate run (place-4): VSS 1.95%, VDD 1.13%; sign-off ``ir`` run on the routed design at 69.8 mW (signoff-power-1): VDD 19.35%, VSS 22.0% at the consumer-log macro, 7.0% at the worst standard cell; open, listed in ``signoff/pending``
    * - 10
      - About 7,400 flip-flops and their logic fill 67% of the 6,084 µm²
        south-west quarter before the clock tree, 78% with P3, and 84 to 97%
@@ -158,7 +158,7 @@ Review of the plan
        correction and merge are placed north of the notch corner on the way.
        The lead is built to at least 60 ps at FF.
      - Placed timing report
-     - placed timing run (place-4), +11 ps at ideal clocks; macro clock lead after the tree 57.5 to 112.5 ps at FF in run cts-1, two macros under 60 ps; open
+     - macro clock lead at FF 70.1 ps or more after the tree (run cts-5), 32.2 ps at worst on the routed design, 8 of 24 pins under 60 ps (route-2, commit 3a7c33a); open, listed in ``signoff/pending``
 
 Second review
 -------------

@@ -109,3 +109,107 @@ it). Hold repair stopped at its bound of 5% of the instances::
 The remaining hold misses were carried into routing rather than repaired
 further here, so that the first full pass reached the sign-off run in the
 session. They are listed in ``signoff/pending``.
+
+Routing
+-------
+
+Global route of the repaired tree overflowed nowhere (run route-1, table in
+``runs/full_pass/global_route.txt``): usage 48% on M2, 55% on M3 and 25% on M6
+and M7, 598 mm of wire, 7.4 minutes. Setup read -31.8 ps and hold -90.2 ps on
+global-route parasitics. No timing repair runs after global route.
+
+Detailed route in route-1 first stopped on the deprecated layer options of
+``detailed_route`` (DRT-0509), which ``set_routing_layers`` replaces. Its
+second start routed clean in 20.8 minutes and then stopped in
+``filler_placement`` with DPL-0050, no filler for the SLVT implant, so the
+routed database was lost. Run route-2 writes ``5_2_route_nofill.odb`` before
+fill and gives the SLVT fillers. It routed clean again (15,772, 2,827, 2,069,
+55, 8, 7, 7 and 0 violations over its iterations, 17.4 minutes, 510 mm of wire,
+537,705 vias, ``runs/full_pass/detailed_route.txt``). The fill placed 165,236
+cells. Finish, extraction and the GDS took half a minute.
+
+Sign-off
+--------
+
+Run signoff-1 was the first full run of ``signoff run
+signoff/zambezi_pct.toml`` on the routed design of route-2, with the
+configuration of commit 3a7c33a and ``-j 4``. It took 34 minutes, of which the
+constraint audit of shift at SS took most. Its verdict was SIGNOFF FAIL: 22
+checks passed (among them placement, grid, macros, routing, lvs, equiv, rtl,
+structure, gatesim on both netlists, bench, coverage, mutants, clocks, sdc,
+constrained and exceptions), and crossings, power, ir, drc, slack, electrical
+and record failed.
+
+Two of the failures were the configuration's. The power workload has to be
+named by its run (``test=workload,seed=1``). The end of scan chain 0 on
+``u_ahb_regs.req_wdata[2]`` reaches ``scan_out[0]``, which the crossing check
+read as the request data leaving without its qualifier. A crossing of its own
+for that port now lists it, and crossings passed (12 of 12) on its own.
+
+The others are the design's and are listed in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause
+   * - slack, setup
+     - -70.6 ps at func SS, 105 endpoints
+     - no setup repair after routing
+   * - slack, hold
+     - -80.4 ps at SS, -58.4 ps in shift at FF, up to 2,192 endpoints
+     - hold repair bounded at 5% of the instances, none after routing
+   * - electrical
+     - 14 pins over 320 ps of slew at SS; ``core_clk`` unbuffered
+     - scan input nets (SI pins); no buffer on the clock input
+   * - ir
+     - VDD 19.35%, VSS 22.0% at 69.8 mW (at most 2.4%)
+     - worst at the macros, not yet traced
+   * - drc
+     - 63 markers of M7.W.2 in 52 windows
+     - M7 straps 1.0 µm wide, rule maximum 0.64 µm
+
+The power figure (69.8 mW over 306.9 to 2,658.9 ns of the workload, macros at
+their specified power) rests on the macros' typical view and is an estimate.
+The drop is worst at the consumer-log macros (0.565 V on VDD) and the line
+buffer, and reaches 7.0% at the worst standard cell. The floorplan estimate
+(1.16% and 1.97%) spread the current evenly over the rails, so it could not
+show the drop at the macros, and it is far below the sign-off figure at the
+standard cells too. The cause of that second gap was not found in this pass.
+
+Own checks
+----------
+
+Run on the final layout by ``make signoff-own`` (figures in
+``build/ownchecks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Shift-group arrivals
+     - fail: gaps 143.7 to 173.3 ps at SS (at least 200), span 962.2 ps (at
+       most 900), spread with OCV 152.9 ps at SS and 95.3 ps at FF (budget 50)
+   * - Clock report, macro lead
+     - fail: 8 of 24 pins under 60 ps at FF, worst 32.2 ps
+   * - Utilization of the L
+     - fail: 57.5% on the final layout (50 to 56%)
+   * - Vt mix
+     - pass: SLVT 4.4% of 42,819 cells
+   * - Hold buffers
+     - pass: 2,126 buffers, 2.25% of 6,900 µm²
+   * - Chains
+     - pass: 16 chains of 532 to 533
+   * - Scan shift simulation
+     - pass: 16 of 16 chains on ``6_final.v`` (after a model of ICGx4 was
+       added)
+   * - Shift IR
+     - pass by its own figure, VDD 1.34% and VSS 1.53% at 8.6 mW. The
+       script runs ``analyze_power_grid`` with the platform's resistances
+       (M8 and M9 set to 8.4 and 8.9 mΩ a square), where sign-off takes the
+       kit's, and it was not run on the functional case to compare with the
+       sign-off ``ir``, so this pass is not taken as shown
+   * - Four-state reset simulation
+     - pass
