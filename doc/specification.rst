@@ -24,7 +24,12 @@ synthesis gave 37,269 cells and the placed design 44,129 instances. After the
 timing fixes in the RTL the block has 35,562 cells after synthesis, 8,533
 flip-flops and 40,549 placed instances (run place-5 in the run table). The
 planned size is therefore corrected to about 41,000 placed instances and 12
-macros at 32 entries.
+macros at 32 entries. The clock trees, timing repair and 2,126 hold buffers
+bring the routed design to 42,819 standard cells and 6,900 µm² of cell area,
+with 2,770.7 µm² of macros (run route-2). At that cell area, 52% utilization of
+the L needs an L-shaped core of about 18,730 µm², a die of about 160.3 µm by
+160.3 µm with its north-east quarter removed, against the 152.28 µm of the
+current floorplan.
 
 Function
 --------
