@@ -140,7 +140,9 @@ structure, gatesim on both netlists, bench, coverage, mutants, clocks, sdc,
 constrained and exceptions), and crossings, power, ir, drc, slack, electrical
 and record failed.
 
-Two of the failures were the configuration's. The power workload has to be
+Two of the failures were the configuration's. Run signoff-power-1 ran only
+power and ir with the workload named correctly; its figures are those quoted
+here for ir and power. The power workload has to be
 named by its run (``test=workload,seed=1``). The end of scan chain 0 on
 ``u_ahb_regs.req_wdata[2]`` reaches ``scan_out[0]``, which the crossing check
 read as the request data leaving without its qualifier. A crossing of its own
@@ -213,3 +215,9 @@ Run on the final layout by ``make signoff-own`` (figures in
        sign-off ``ir``, so this pass is not taken as shown
    * - Four-state reset simulation
      - pass
+
+Run signoff-2 repeated the full run with the corrected configuration and the
+pending list, at ``-j 6`` and with ``--record``, which wrote the run's 21 main
+figures to ``runs/signoff.csv``. It took 32 minutes. Its verdict was SIGNOFF
+OPEN: 24 checks passed, and ir, drc, slack and electrical failed only on their
+listed rows, with the figures of signoff-1.

@@ -153,11 +153,41 @@ without taps and macros. A dash means the stage did not produce the figure.
      - :doc:`backend_full_pass`
    * - route-1
      - bf0d446, drt fix
-     - global route, detailed route
+     - global route; detailed route lost in fill
      - -31.8 (global route)
      - -385.6
      - -90.2
      - 0
-     - @DRC@
-     - @AREA@
+     - 0 (router)
+     - 6,898.4
+     - :doc:`backend_full_pass`
+   * - route-2
+     - 3a7c33a
+     - detailed route, fill, GDS
+     - -70.6 (sign-off, func SS)
+     - -3,574.8
+     - -80.4
+     - 0
+     - 0 (router), 63 (deck)
+     - 6,900.0
+     - :doc:`backend_full_pass`
+   * - signoff-1
+     - 3a7c33a
+     - full sign-off run, FAIL
+     - -70.6
+     - -3,574.8
+     - -80.4
+     - -
+     - 63
+     - 6,900.0
+     - :doc:`backend_full_pass`
+   * - signoff-2
+     - 586c5b3
+     - full sign-off run with ``--record``, OPEN
+     - -70.6
+     - -
+     - -80.4
+     - -
+     - 63
+     - 6,900.0
      - :doc:`backend_full_pass`

@@ -9,12 +9,13 @@ registers sit on AHB-Lite in an asynchronous fabric clock. The block is one flat
 design, `zambezi_pct`, in the ASAP7 kit with the core clock at 850 MHz at SS, and
 has four scan shift groups with staggered clocks.
 
-![placed layout](doc/layout_placed.png)
+![routed layout](doc/layout_routed.png)
 
-The picture is the placed design of run place-6 (commit 27e7084): the L-shaped
-outline with the blocked notch at the north-east, the line-buffer macros as two
-rows of columns under the notch, and the consumer-log and error-source macros
-against its west edge.
+The picture is the routed design of run route-2 (commit 3a7c33a): the
+L-shaped outline with the blocked notch at the north-east, the line-buffer macros
+as two rows of columns under the notch, and the consumer-log and error-source
+macros against its west edge. `doc/layout_placed.png` is the placement of run
+place-6.
 
 ## Documents
 
@@ -24,71 +25,99 @@ against its west edge.
 | `doc/interface.rst` | Every port and register, and the outcome wherever requests meet |
 | `doc/design_review.rst` | Review findings, their fixes and the test or run that covers each |
 | `doc/model_checking.rst` | The two Murphi models and what they check and leave out |
+| `doc/views.rst` | The hand-off views and how `make views` writes them |
+| `doc/handoff/scan_chains.txt` | The scan chain description (generated, see its first line) |
 | `runs/index.rst` | The run table and the record of each run that decided something |
 
 ## Targets and results
 
+Figures of the routed design come from runs route-2 (layout, commit 3a7c33a)
+and signoff-2 (the full sign-off run with `--record`, configuration of commit
+586c5b3); the run records are in `runs/`.
+
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Bench runs | all pass | 12 of 12 pass, trace check against the Python model passes | `make function bench-trace`, 27e7084 |
-| Lines in, workload | at least 99.5% | 100% | bench `test=workload`, 5a7e441 |
-| Lines out, workload | at least 99.5% | 100% | bench `test=workload`, 5a7e441 |
-| Read return to response | at most 5 cycles | 5 | bench `test=workload`, `test=latency`, 5a7e441 |
-| Poison to viral | at most 5 cycles | 5 | bench `test=workload`, `test=latency`, 5a7e441 |
-| Mutants, all | at least 85% of 30 | 90% (27 of 30) | `signoff --only mutants`, 27e7084 |
-| Mutants, control | at least 70% of 20 | 100% (20 of 20) | `signoff --only mutants`, 27e7084 |
-| Line and branch coverage | at least 90% | lines 100%, branches 98.1% | `signoff --only coverage`, 5a7e441 |
-| Placed instances | planned 48,000, corrected to about 41,000 | 40,522 at 32 entries | place-6, 27e7084 |
-| Cells after synthesis | at most 96,000 (1.5 times for size) | 35,562 | place-5, 21d1b9e |
-| Setup at placement, SS, ideal clocks | no worse than -59 ps | +41.8 ps, TNS 0 | place-6, 27e7084 |
-| Utilization of the L | 52% at the floorplan | 51.7% at the floorplan, 54.3% placed | place-5, 21d1b9e |
-| Region density before the tree | at most 60% | 57.6% (south-west), 51.3% (north-west), 17.4% (south-east) | place-6, 27e7084 |
-| IR estimate on the floorplan at 60 mW | 2.0% design target | VDD 1.16%, VSS 1.97% | place-5, 21d1b9e |
-| SLVT share | at most 28% of cells | 3.6% placed | place-5, 21d1b9e |
-| Scan chains | 16, within 2% | 16 of 532 to 533 flip-flops | place-5, 21d1b9e |
-| Scan shift simulation | every chain | 16 of 16 pass on the placed netlist | place-4, 98b8f69 |
-| Global-route overflow after placement | 0 | 17 edges, open | place-6, 27e7084 |
-| Shift-group spread (skew and mismatch) | 50 ps budget with OCV | 68 ps at SS without OCV, 135 ps with it, open | cts-1, 98b8f69 |
-| Sign-off timing, IR, DRC, LVS | SIGNOFF PASS | not run: no routed design yet | |
+| Bench runs | all pass | 12 of 12 pass, trace check against the Python model passes | signoff-2, `make test` |
+| Gate-level runs | all pass from random and all-ones starts | 24 of 24 (synthesized and final netlists) | signoff-2 |
+| Lines in and out, workload | at least 99.5% | 100% and 100% | signoff-2 |
+| Read return to response, poison to viral | at most 5 cycles | 5 and 5 | signoff-2 |
+| Mutants, all and control | at least 26 of 30 and 14 of 20 | 27 of 30 (90%), 20 of 20 | signoff-2 |
+| Line and branch coverage | at least 90% | passes; lines 100%, branches 98.1% when last counted | signoff-2; figures 5a7e441 |
+| Equivalence, RTL match, structure, crossings | pass | pass | signoff-2 |
+| Placed instances | planned 48,000, corrected to about 41,000 | 42,819 standard cells and 12 macros on the final layout | route-2, 3a7c33a |
+| Cell area | | 6,900 µm² final (6,348 µm² placed, 5,286 µm² after synthesis) | route-2 |
+| Setup | met at SS, FF, TT in every mode | func SS -70.6 ps (105 endpoints), all else met | signoff-2, open |
+| Hold | met in every mode and corner | worst -80.4 ps, 1,326 to 2,192 endpoints a mode and corner | signoff-2, open |
+| Clocks (tree, slew at TT, port skew) | pass | pass; skew 77 ps, insertion 457 ps, slew 56 ps | signoff-2 |
+| Shift-group arrivals with OCV | gaps of 200 ps, span 900 ps, spread 50 ps | gaps 143.7 ps, span 962.2 ps, spread 152.9 ps at SS | route-2, open |
+| Macro clock lead at FF | at least 60 ps | 32.2 ps at worst, 8 of 24 pins under 60 ps | route-2, open |
+| Routing | no overflow, no violation | 0 overflow, 0 violations, 510 mm of wire | route-2 |
+| DRC | no marker | 63 markers of M7.W.2 (supply straps too wide) | signoff-2, open |
+| LVS (trace of metal to the cells' pins) | pass | pass | signoff-2 |
+| Power, workload | recorded | 69.8 mW (estimate: typical-only macro views) | signoff-2 |
+| IR drop at the workload's power | at most 2.4% | VDD 19.35%, VSS 22.0% | signoff-2, open |
+| Shift IR | at most 2.4% | VDD 1.34%, VSS 1.53% (own script, see `runs/backend_full_pass.rst`) | route-2 |
+| SLVT share | at most 28% of cells | 4.4% | route-2 |
+| Hold-buffer area | under 8% of cell area | 2.25% (2,126 buffers) | route-2 |
+| Scan chains | 16, within 2% | 16 of 532 to 533 flip-flops | place-6 |
+| Scan shift simulation | every chain | 16 of 16 pass on the final netlist | route-2 |
+| Utilization of the L | 52% at the floorplan, at most 56% | 51.7% at the floorplan, 54.3% placed, 57.5% final | place-5, route-2, open |
 
 The macro figures rest on the fakeregfile typical-only Liberty view derated 10%,
-so every timing figure that includes a macro path is an estimate.
+so every timing and power figure that includes a macro is an estimate.
 
 ## What is closed and what is open
 
-Closed: the RTL of every unit at full size, the testbench with its twelve runs and
-the reference model, the Murphi models, the constraints of the three modes, the
-flow through placement with scan insertion and an IR estimate on the floorplan,
-and placed setup timing at SS within the trial target.
+Closed: the RTL of every unit at full size, frozen at commit 5a7e441; the
+testbench with its twelve runs, the reference model and the Murphi models; the
+constraints of the three modes; the flow from synthesis to the GDS with scan,
+the clock trees, timing repair, a clean detailed route, fill, the final netlist
+and parasitics; the hand-off views (`make views`); and the sign-off checks that
+pass in run signoff-2.
+
+RTL freeze is declared at commit 5a7e441. Later RTL changes need a reason from
+a report, a review finding or a failing test. None of the misses below calls
+for one: each is a matter of the flow or the floorplan.
 
 Open, each listed in `signoff/pending` with its figure:
 
+- Setup at func SS (-70.6 ps) and hold in every mode and corner (down to
+  -80.4 ps): no timing repair runs after routing, and hold repair after the
+  tree stopped at its bound of 5% of the instances.
+- The shift-group arrivals miss their gaps, span and 50 ps spread, and 8 of 24
+  macro clock pins lead their registers by less than 60 ps at FF.
+- The static drop at the workload's power is 19.35% on VDD and 22.0% on VSS,
+  worst at the consumer-log macros, against 2.4%.
+- 63 DRC markers of M7.W.2: the M7 supply straps are 1.0 µm wide, over the
+  rule's 0.64 µm.
+- 14 scan input pins over the slew limit at SS, and `core_clk` enters the
+  clock muxes without a buffer.
+- Utilization of the L is 57.5% on the final layout.
 - Three mutants survive as known weaknesses of the bench: the error source's
   same-row compare (the macro model hides it), a scan clock input of a clock mux
   (shift mode only) and the line-buffer write clock enable (power only).
-- The global route after placement still overflows on 17 edges at the corners of
-  the line buffer (`runs/congestion.rst`).
-- The clock tree, timing repair at SS and FF in all three modes, routing, the GDS
-  and the full sign-off run have not been completed. The first pass of the clock
-  tree and global route is in `runs/backend_first_pass.rst`. Timing repair stalled
-  with both corners loaded, and the group spread missed its budget.
+- `make signoff` has not yet been run in one piece from a clean checkout: the
+  figures come from `make finish`, the sign-off command and `make signoff-own`
+  run in turn on one build.
 
 The design is not signed off.
 
 ## Running
 
 `make test` is what CI runs (`.ci/run` installs what it needs): lock, design,
-bench and mutants through the sign-off command, the trace check, the model's
-unit checks, the flow through placement, `signoff run --early` on the placed
-design, the floorplan and chain checks and the four-state reset simulation.
+bench, coverage and mutants through the sign-off command, the trace check, the
+model's unit checks, the flow through placement, `signoff run --early` on the
+placed design, the floorplan and chain checks with two bad floorplans, the
+check of the committed chain description, and the four-state reset simulation.
 
 | Command | What it does |
 |---|---|
-| `make test` | CI, about 20 minutes |
+| `make test` | CI, about 11 minutes |
 | `make model` | The Murphi models (Debian package `rumur`), outside CI, about 6 minutes |
 | `make -f flow/flow.mk flow` | Synthesis to placement with reports and picture, about 10 minutes on 8 threads |
-| `make cts route finish` | Clock tree, routing, GDS (first pass, not complete) |
-| `make signoff` | The routed design, the full sign-off run and the project's own checks |
+| `make finish` | Clock tree, timing repair, routing, fill, GDS, final netlist and parasitics, reports and picture, about 90 minutes on 8 threads |
+| `make signoff` | `make finish`, the full sign-off run and the project's own checks |
+| `make views` | The hand-off views from the routed design (`doc/views.rst`) |
 | `make bench-local bench-local-check` | A quick local build of the bench and its trace check |
 
 Tools the project needs: `signoff` (the sign-off command of this machine; only
