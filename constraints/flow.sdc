@@ -90,6 +90,34 @@ set_input_delay {*}[at_mean_arrival scan_clk3] -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}[at_mean_arrival scan_clk0] -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}[at_mean_arrival scan_clk0] -min 0 [get_ports {scan_out[*]}]
 
+# ports in the other modes
+# the scan ports are also timed against core_clk in func, and the interface ports against their group's scan
+# clock in shift. those budgets are added here so that hold repair sees them: the scan inputs missed hold by
+# up to 54.5 ps in func and ahb_hwdata by 28.5 ps in shift, where only one budget was given (run signoff-11)
+set core_test_budget [expr {0.4 * $core_period}]
+set_input_delay {*}$core_outside -max $core_test_budget -add_delay [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 -add_delay [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max $core_test_budget -add_delay [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 -add_delay [get_ports {scan_out[*]}]
+
+set front_shift_outside [at_mean_arrival scan_clk2]
+set front_inputs [get_ports {rr_valid rr_data[*] rr_poison[*] rr_tag[*] wb_valid wb_data[*] wb_be[*] wb_poison[*]
+    wb_addr[*] wb_id[*] alloc_valid alloc_addr[*] alloc_tag[*] alloc_id[*] alloc_expect[*]}]
+set front_outputs [get_ports {rr_ready wb_ready alloc_credit}]
+set_input_delay {*}$front_shift_outside -max $scan_budget -add_delay $front_inputs
+set_input_delay {*}$front_shift_outside -min 0 -add_delay $front_inputs
+set_output_delay {*}$front_shift_outside -max $scan_budget -add_delay $front_outputs
+set_output_delay {*}$front_shift_outside -min 0 -add_delay $front_outputs
+
+set back_shift_outside [at_mean_arrival scan_clk3]
+set_input_delay {*}$back_shift_outside -max $scan_budget -add_delay $ahb_inputs
+set_input_delay {*}$back_shift_outside -min 0 -add_delay $ahb_inputs
+set back_outputs [get_ports {rsp_valid rsp_data[*] rsp_poison[*] rsp_viral rsp_id[*] viral}]
+set_output_delay {*}$back_shift_outside -max $scan_budget -add_delay $back_outputs
+set_output_delay {*}$back_shift_outside -min 0 -add_delay $back_outputs
+set_output_delay {*}$back_shift_outside -max $scan_budget -add_delay $ahb_outputs
+set_output_delay {*}$back_shift_outside -min 0 -add_delay $ahb_outputs
+
 # core and fabric clocks are asynchronous. every path between them ends in a first synchronizer stage (request,
 # acknowledge, core reset) or carries request or read data that the handshake holds until its two-stage
 # synchronizer has passed, so each wire is bounded to one core period and its hold check is dropped

@@ -1,8 +1,10 @@
 BACKEND_THREADS ?= 8
 # margins of the timing repair on global route parasitics, in ps, and its bounds of delay cells and plain
 # hold buffers in % of instances. in run signoff-10 the first 600 endpoints of the delay-cell pass took the
-# hold total from -10.6 to -0.9 ns with about 1.0% of cell area
-GRT_SETUP_MARGIN_PS ?= 30
+# hold total from -10.6 to -0.9 ns with about 1.0% of cell area. with the extracted wire capacitance the
+# global route of run signoff-11 read setup 2.2 ps better than the routed design on average over the 422
+# endpoints near the limit, and 13.8 ps at the tenth percentile (trial rc-1), hence a setup margin of 20
+GRT_SETUP_MARGIN_PS ?= 20
 GRT_HOLD_MARGIN_PS ?= 10
 GRT_HOLD_BUFFER_PCT ?= 1
 GRT_BUFFER_PCT ?= 0.5
@@ -55,7 +57,7 @@ route-global-setup: cts
 route-global: route-global-setup
 	@$(FLOW_STAMP) --stage grt-hold --stamp $(FLOW_DIR)/5_1_grt.stamp --log $(FLOW_DIR)/logs/5_1_grt_hold.log \
 	    --inputs $(FLOW_DIR)/5_1_grt_setup.odb $(BACKEND_SETUP) $(FLOW_SDC) flow/grt_hold.tcl flow/hold_mend.tcl \
-	    --settings THREADS=$(BACKEND_THREADS) HOLD_MARGIN=$(GRT_HOLD_MARGIN_PS) \
+	    --settings THREADS=$(BACKEND_THREADS) SETUP_MARGIN=$(GRT_SETUP_MARGIN_PS) HOLD_MARGIN=$(GRT_HOLD_MARGIN_PS) \
 	        HOLD_BUFFERS=$(GRT_HOLD_BUFFER_PCT) BUFFERS=$(GRT_BUFFER_PCT) \
 	    --outputs $(FLOW_DIR)/5_1_grt.odb \
 	    -- $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/grt_hold.tcl

@@ -55,6 +55,16 @@ proc read_flow_sdc {} {
 
 proc set_backend_rc {} {
     source $::env(FLOW_PLATFORM)/setRC.tcl
+    # capacitance per um of M2 to M7 as the extraction gives it on routed nets, 9 to 31% above the platform's
+    # on all but M6. with the platform's figures the routed design read 40 ps worse in setup than its global
+    # route (trial rc-1). the platform's resistances stay, since the routed nets' extra vias make up for the
+    # lower metal resistance of the extraction
+    set_layer_rc -layer M2 -resistance 4.62311E-02 -capacitance 2.0105E-01
+    set_layer_rc -layer M3 -resistance 3.63251E-02 -capacitance 1.8355E-01
+    set_layer_rc -layer M4 -resistance 2.03083E-02 -capacitance 2.1258E-01
+    set_layer_rc -layer M5 -resistance 1.93005E-02 -capacitance 1.8661E-01
+    set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 1.7697E-01
+    set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 1.9264E-01
     set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
     # the platform estimates clock wires at 51 ohm/um, but the tree is routed on M5 and above at about 19

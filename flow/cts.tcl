@@ -16,28 +16,9 @@ set groups {cam_low 0 cam_high 1 front 2 back 3}
 # clock root
 # each group mux sits right above its scan clock port, so the four scan routes are equal and short,
 # and the fabric mux joins the back mux on scan_clk3
-proc free_site {x y width} {
-    set block [ord::get_db_block]
-    set step [ord::microns_to_dbu 0.054]
-    while 1 {
-        set clear 1
-        foreach inst [$block getInsts] {
-            if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
-                continue
-            }
-            set box [$inst getBBox]
-            if {[$box xMin] < $x + $width && [$box xMax] > $x && [$box yMin] <= $y && [$box yMax] > $y} {
-                set clear 0
-                break
-            }
-        }
-        if {$clear} {
-            return $x
-        }
-        incr x $step
-    }
-}
-
+# a root cell takes the free sites nearest its port inside a row segment. the core_clk port lies over the
+# halo of the first line-buffer macro, past the end of the first row, and its buffer placed right there had
+# neither rails nor a tap (run signoff-11)
 proc place_root_cell {name x_center row} {
     set block [ord::get_db_block]
     set inst [$block findInst $name]
@@ -51,10 +32,59 @@ proc place_root_cell {name x_center row} {
     set x [expr {$x + round(([ord::microns_to_dbu $x_center] - $width / 2 - $x) / double($site)) * $site}]
     set rows [lsort -integer -unique -index 0 [lmap site_row [$block getRows] {list [lindex [$site_row getOrigin] 1] [$site_row getOrient]}]]
     lassign [lindex $rows $row] y orient
+
+    set segments {}
+    foreach site_row [$block getRows] {
+        if {[lindex [$site_row getOrigin] 1] == $y} {
+            set box [$site_row getBBox]
+            lappend segments [list [$box xMin] [$box xMax]]
+        }
+    }
+    set taken {}
+    foreach other [$block getInsts] {
+        if {[$other getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
+            continue
+        }
+        set box [$other getBBox]
+        if {[$box yMin] <= $y && [$box yMax] > $y} {
+            lappend taken [list [$box xMin] [$box xMax]]
+        }
+    }
+
     # the placer pads every cell by a site on each side, and the legality check holds these cells to it
-    set x [expr {[free_site [expr {$x - $site}] $y [expr {$width + 2 * $site}]] + $site}]
+    set found ""
+    for {set step 0} {$step < 2000 && $found eq ""} {incr step} {
+        foreach candidate [list [expr {$x + $step * $site}] [expr {$x - $step * $site}]] {
+            set low [expr {$candidate - $site}]
+            set high [expr {$candidate + $width + $site}]
+            set inside 0
+            foreach segment $segments {
+                lassign $segment segment_low segment_high
+                if {$low >= $segment_low && $high <= $segment_high} {
+                    set inside 1
+                }
+            }
+            if {!$inside} {
+                continue
+            }
+            set clear 1
+            foreach box $taken {
+                if {[lindex $box 0] < $high && [lindex $box 1] > $low} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                set found $candidate
+                break
+            }
+        }
+    }
+    if {$found eq ""} {
+        error "no free sites in row $row for $name near x $x_center um"
+    }
     $inst setOrient $orient
-    $inst setLocation $x $y
+    $inst setLocation $found $y
     $inst setPlacementStatus FIRM
 }
 
@@ -129,6 +159,75 @@ repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 write_db $flow_dir/4_0_built.odb
+
+# early leaves
+# the builder ends some branches of a gated subtree a level short: on the routed design of run signoff-11 the
+# registers below u_merge.u_rsp_gate spread from 283 to 355 ps at ss, and the earliest of them set the
+# core_clk port skew. each leaf net whose registers reach, on average, more than 20 ps ahead of their group's
+# mean at ss gets one more buffer of its driver's size, in two rounds
+proc leaf_nets {tree} {
+    set block [ord::get_db_block]
+    set mux [$block findInst u_clock_mux_$tree.u_clock_select]
+    set pending [list [[$mux findITerm Y] getNet]]
+    set leaves {}
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV)} $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } elseif {[regexp {^(DFF|SDF)} $master]} {
+                dict lappend leaves [$net getName] [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    return $leaves
+}
+
+set early_count 0
+for {set round 0} {$round < 2} {incr round} {
+    set arrivals [register_arrivals]
+    set early {}
+    dict for {tree clock} $tree_clocks {
+        set leaves [leaf_nets $tree]
+        set pins [concat {*}[dict values $leaves]]
+        set group_mean [lindex [arrival_stats $arrivals $clock $pins ss] 1]
+        dict for {net pins} $leaves {
+            if {[lindex [arrival_stats $arrivals $clock $pins ss] 1] < $group_mean - 20.0} {
+                lappend early $net
+            }
+        }
+    }
+    foreach name [lsort -unique $early] {
+        set net [$block findNet $name]
+        set driver [[$net getFirstOutput] getInst]
+        set cell [[$driver getMaster] getName]
+        if {![string match BUF* $cell]} {
+            set cell BUFx6f_ASAP7_75t_SL
+        }
+        # only the registers move behind the new buffer, since a leaf net can also drive the next level
+        set loads {}
+        foreach pin [get_pins -of_objects [get_nets $name]] {
+            if {[get_property $pin direction] eq "input" && [regexp {^(DFF|SDF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+                lappend loads $pin
+            }
+        }
+        lassign [$driver getLocation] x y
+        insert_buffer -buffer_cell $cell -net $name -load_pins $loads -buffer_name early_leaf_$early_count \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        incr early_count
+    }
+    estimate_parasitics -placement
+    backend_report cts.txt "early leaves round $round: [llength [lsort -unique $early]] buffered"
+}
 
 # group balance
 # delay buffers go between each mux and its tree until its mean shift arrival is nearest the latest group's

@@ -34,8 +34,8 @@ backend_report grt.txt [format "after repair_design: setup wns %.1f tns %.1f, ho
     [slack_ps max] [tns_ps max] [slack_ps min] [tns_ps min]]
 
 # timing repair on global route parasitics
-# the routed design read 39 ps worse in setup than its global route (run route-2), so setup is repaired
-# with that margin. hold is repaired in a session of its own (grt_hold.tcl)
+# setup is repaired with a margin for the rest of the difference between global route and the routed
+# design. hold is repaired in a session of its own (grt_hold.tcl)
 repair_timing -setup -setup_margin $::env(FLOW_GRT_SETUP_MARGIN_PS) -repair_tns 100 -verbose
 backend_report grt.txt [format "setup repaired: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f ps" \
     [slack_ps max] [tns_ps max] [slack_ps min] [tns_ps min]]

@@ -26,14 +26,16 @@ backend_report grt_hold.txt [format "setup repaired: setup wns %.1f tns %.1f, ho
 # gets a small one and the mends below take what is left
 set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
-if {[catch {repair_timing -hold -hold_margin $::env(FLOW_GRT_HOLD_MARGIN_PS) \
+# both passes keep the setup margin of the repair before them: without it the delay cells took setup from
+# +30.7 to +3.9 ps on global route, and the routed design missed setup by 38.8 ps (run signoff-11)
+if {[catch {repair_timing -hold -hold_margin $::env(FLOW_GRT_HOLD_MARGIN_PS) -setup_margin $::env(FLOW_GRT_SETUP_MARGIN_PS) \
         -max_buffer_percent $::env(FLOW_GRT_HOLD_BUFFER_PCT) -max_passes 1 -verbose} message]} {
     backend_report grt_hold.txt "hold repair with delay cells stopped: $message"
 }
 set_dont_use $delay_cells
 backend_report grt_hold.txt [format "delay cells: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f ps" \
     [slack_ps max] [tns_ps max] [slack_ps min] [tns_ps min]]
-if {[catch {repair_timing -hold -hold_margin $::env(FLOW_GRT_HOLD_MARGIN_PS) \
+if {[catch {repair_timing -hold -hold_margin $::env(FLOW_GRT_HOLD_MARGIN_PS) -setup_margin $::env(FLOW_GRT_SETUP_MARGIN_PS) \
         -max_buffer_percent $::env(FLOW_GRT_BUFFER_PCT) -max_passes 1 -verbose} message]} {
     backend_report grt_hold.txt "hold repair stopped: $message"
 }
