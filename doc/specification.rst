@@ -916,12 +916,20 @@ facing west. The three macros together are 84 µm long, more than the 75 µm of
 that edge inside the core, so the error-source macro ends 8.9 µm below the
 notch corner.
 
-In functional and capture modes the macro clock pins are taken from the tree at
-least 60 ps ahead of the registers that drive them at FF (94 ps or more at SS).
-The hold requirement at a macro input is 55 ps (50 ps typical, derated) plus
-10 ps uncertainty, 65 ps in all. The lead and the clock-to-output of the
-launching flip-flop at FF (about 29 ps) cover it with 24 ps to spare and
-without hold buffers.
+In functional and capture modes each macro clock gate hangs from its group's
+clock mux, ahead of the balance buffers, and each macro clock pin has a buffer
+of its own. The macro pins then clock close to the registers that drive their
+inputs rather than ahead of them. The lead of a pin is the earliest arrival at
+those registers less the pin's latest arrival. The hold requirement at a macro
+input is 55 ps (50 ps typical, derated) plus 10 ps uncertainty, 65 ps in all,
+and the clock-to-output of the launching flip-flop gives about 29 ps of it at
+FF. At a lead of L ps the data path must therefore add 36 - L ps, which the
+hold repair places as delay cells. The lead must be at least -110 ps at FF, so
+that no macro input needs more than two HB4 delay cells (about 73 ps each, run
+hb-1), 146 ps in all. Setup and hold at every macro pin in every mode and
+corner are judged by the sign-off timing checks. An earlier plan built a lead
+of 60 ps at FF from a string of buffers ahead of every register tree, which
+made every group about 55 ps later at SS and was dropped in trial cts-8.
 
 Power
 -----

@@ -801,3 +801,179 @@ traced. Detailed route of those nets then failed as in run eco-2:
 The ECO stage stays out of ``make finish``. The setup repair by resizing is
 the part that worked.
 
+
+Setup: trial rc-1
+-----------------
+
+Trial rc-1 timed the worst setup paths of run signoff-11 twice with
+``constraints/func.sdc`` at SS: on ``5_1_grt.odb`` with global route
+parasitics and on ``6_final.odb`` with its SPEF (OpenROAD, 4 threads, no
+repair). The two netlists hold the same 44,502 cells at the same places, so
+the difference is parasitics alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack change, routed less global route (ps)
+     - worst path
+     - mean of the 34 failing endpoints
+   * - Launch clock latency
+     - +1.2
+     - +4.5
+   * - Capture clock latency
+     - -6.3
+     - -5.1
+   * - Data path cell delays
+     - -24.9
+     - -19.2
+   * - Data path wire delays
+     - -18.0
+     - -25.0
+   * - Total
+     - -47.9
+     - -46.2
+
+The routed wires are 12% shorter than their guides on the worst path, so the
+routes do not detour. Every µm of them extracts at more capacitance than the
+platform's layer figures give: over all 36,705 signal nets the SPEF holds
+0.194 fF/µm against 0.159 in the estimate, and long nets read 12 to 14% low.
+A least-squares fit of wire capacitance to routed length by layer, over the
+5,359 signal nets of 20 µm and more, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Platform (fF/µm)
+     - Extracted (fF/µm)
+   * - M2
+     - 0.185
+     - 0.201
+   * - M3
+     - 0.154
+     - 0.184
+   * - M4
+     - 0.189
+     - 0.213
+   * - M5
+     - 0.172
+     - 0.187
+   * - M6
+     - 0.176
+     - 0.177
+   * - M7
+     - 0.147
+     - 0.193
+
+With those capacitances and the platform's resistances, the same global route
+reads a setup WNS of -38.75 ps, as the routed design does, and finds 31 of the
+34 failing endpoints. Over the 422 endpoints within 150 ps of failing, the
+estimate then reads 2.2 ps better than the SPEF on average and 13.8 ps at the
+tenth percentile, against 35.5 and 52.0 ps with the platform's figures. With
+the extracted resistance as well, the estimate turned optimistic again
+(11.1 ps on average), since the guides lack the routed vias that make up 29
+to 45% of the SPEF resistance.
+
+The fitted capacitances went into ``set_backend_rc`` for every backend stage,
+and the setup margin at global route fell from 30 to 20 ps. The hold repair
+at global route now keeps that margin: in signoff-11 its delay cells took
+setup from +30.7 to +3.9 ps. Placement still uses the platform's figures. The
+fit rests on this one layout, with few nets on M6 and M7.
+
+Port budgets of the other modes
+-------------------------------
+
+Sign-off times each port in each mode against the mean arrival of that
+mode's clock. The flow SDC gave the scan inputs only their shift budget
+against ``scan_clk3``, and the interface inputs only their functional one.
+Every hold miss of signoff-11 at SS was on such a port:
+
+.. code-block:: text
+
+   -0.0545 scan_in[5]  u_merge.p2_data[48]$_DFF_P_ (func)
+   -0.0445 scan_in[7]  u_ingress.rr_q_data[428]$_DFF_P_ (func)
+   -0.0323 scan_in[11] u_cam.g_entry[30].wb_be_q[41]$_DFF_P_ (func)
+   -0.0285 ahb_hwdata[20] u_ahb_regs.req_wdata[20]$_DFF_P_ (shift)
+
+``u_merge.p2_data[48]`` clocks 76 ps after the mean ``core_clk`` register,
+and the path from ``scan_in[5]`` holds one buffer. The flow SDC now adds, with
+``-add_delay``, the func budget of the scan ports against ``core_clk`` and the
+shift budgets of the front and back interface ports against ``scan_clk2`` and
+``scan_clk3``. Read on the tree of signoff-11, the worst hold with placement
+parasitics went to -49.6 ps, so the repair now sees these paths.
+
+The core_clk port buffer
+------------------------
+
+``core_clk_port_buffer`` was placed at the x of the ``core_clk`` port, 74.47
+µm, on the y of the first row. The first row ends at 73.93 µm there, at the
+halo of the first line-buffer macro (75.96 µm), so the cell stood outside
+every row, without rails or a tap. The root cells now take the nearest free
+sites inside a row segment, with a site of padding on each side. On the
+placement of signoff-11 the buffer lands at x 69.71 µm, left of the five
+clock muxes.
+
+Clock tree: trial cts-9
+-----------------------
+
+On the routed design of signoff-11 (func, SS), the registers of the back group
+spread by branch as follows:
+
+.. code-block:: text
+
+   u_merge.u_rsp_gate    n= 668 mean 330.3 min 283.2 max 355.0
+   u_merge.u_p3_gate     n= 651 mean 325.7 min 318.8 max 332.7
+   u_reg_file.u_proto_gate n=65 mean 320.6 min 319.2 max 321.3
+   u_merge.u_event_gate  n=  28 mean 369.2 min 363.7 max 371.7
+
+The early registers of ``u_rsp_gate`` hang one level short, a single flop on
+a net that also drives the next level of the tree. ``u_merge.rsp_data[64]`` is
+one of them and set the ``core_clk`` port skew of 60.2 ps. The tree stage now
+gives each leaf net whose registers arrive, on average, more than 20 ps ahead
+of their group's mean at SS one more buffer of its driver's size, for the
+registers alone, in two rounds. Trial cts-9 ran that step on the tree of
+signoff-11 (``4_0_built.odb``, placement parasitics, shift clocks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Back group
+     - before
+     - after
+   * - SS: min, mean, max (ps)
+     - 275.1, 319.4, 340.8
+     - 302.1, 318.4, 338.7
+   * - SS skew (ps)
+     - 65.8
+     - 36.6
+   * - FF skew (ps)
+     - 52.8
+     - 35.4
+
+Two nets were buffered in each round, and the other groups were unchanged
+(skew at SS 21.7 to 38.8 ps). A first version that moved every load of the
+net, buffers included, delayed the next level too and left the skew at 66.0
+ps.
+
+Macro clock lead restated
+-------------------------
+
+Since trial cts-8 the register trees have no lead string, and the macro clock
+pins clock close to their registers. On the routed design of run signoff-11
+the lead at FF ran from -91.3 to +51.7 ps, against the 60 ps of the old plan,
+and the macro inputs were held by delay cells. The pin at -91.3 ps
+(``u_line_buffer.g_macro[6]`` ``wclk``) is driven by a buffer 30 µm away, since
+the pin channels hold no rows. Its net has 48 fF and 86 ps of wire delay at
+SS, against 28 fF and 13 ps for the ``rclk`` pin of the same macro.
+
+The specification (Floorplan section) now bounds the lead at -110 ps at FF,
+so that no macro input needs more than two HB4 delay cells for its 65 ps of
+hold, and the clock report checks that bound. On the database of signoff-11
+``make clock-report`` passes with it (func at SS, TT and FF, capture at FF).
+``make clock-report-negative`` runs the report at func FF with the late
+cell derate of that pin's buffer raised to 8.0
+(``tests/cases/clock_report_late_macro.tcl``). The report then fails:
+
+.. code-block:: text
+
+   zambezi_pct:clock_report func FF 1 of 24 macro clock pins lead their registers by under -110 ps, worst -208.3 ps at u_line_buffer.g_macro\[6\].u_sram.u_macro/wclk over u_merge.p2_inject_bit_b[0]$_DFF_P_

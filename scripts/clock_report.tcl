@@ -7,6 +7,10 @@ if {$mode ni {func capture}} {
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 set parasitics [load_parasitics]
+# a test case can alter the timing here, to see the report fail on a bad design
+if {[info exists ::env(OWNCHECK_CASE)] && $::env(OWNCHECK_CASE) ne ""} {
+    source $::env(OWNCHECK_CASE)
+}
 source [file dirname [info script]]/clock_groups.tcl
 sta::worst_slack_cmd max
 
@@ -51,7 +55,9 @@ set inputs_of_clock {
     rclk {raddr_in* ren_in}
     wclk {waddr_in* wdata_in* wmask_in* wen_in}
 }
-set lead_min 60.0
+# at least -110 ps at FF, so that no macro input needs more than two delay cells for its hold (specification,
+# Floorplan section)
+set lead_min -110.0
 set macro_pins 0
 set short_leads 0
 set worst_lead {}

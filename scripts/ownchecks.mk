@@ -25,7 +25,7 @@ define ownchecks_misses
 grep '^zambezi_pct:' $(2) || echo "zambezi_pct:$(1) $(3) did not finish: $$(grep -m 1 -i -e '^error' -e '^\[error' $(2) || echo status $$status) (log $(2))"
 endef
 
-.PHONY: ownchecks shift-arrivals clock-report vt-mix hold-buffers scan-shift-sim shift-ir hold-classes
+.PHONY: ownchecks shift-arrivals clock-report clock-report-negative vt-mix hold-buffers scan-shift-sim shift-ir hold-classes
 
 ownchecks:
 	@status=0; for check in shift-arrivals clock-report vt-mix hold-buffers scan-shift-sim shift-ir; do \
@@ -52,6 +52,17 @@ clock-report:
 	    [ ! -f $(OWNCHECK_DIR)/clock_report_$${mode}_$$corner.txt ] || cat $(OWNCHECK_DIR)/clock_report_$${mode}_$$corner.txt; \
 	    [ $$status -eq 0 ] || { failed=1; $(call ownchecks_misses,clock_report,$(OWNCHECK_DIR)/clock_report_$${mode}_$$corner.log,$$mode $$corner); }; \
 	done; exit $$failed
+
+# the report must fail where one macro clock buffer is made eight times slower
+clock-report-negative:
+	@mkdir -p $(OWNCHECK_DIR)
+	@status=0; $(OWNCHECK_ENV) OWNCHECK_MODE=func OWNCHECK_CORNER=FF OWNCHECK_CASE=tests/cases/clock_report_late_macro.tcl \
+	    $(OWNCHECK_OPENROAD) scripts/clock_report.tcl > $(OWNCHECK_DIR)/clock_report_negative.log 2>&1 || status=$$?; \
+	grep '^zambezi_pct:clock_report' $(OWNCHECK_DIR)/clock_report_negative.log || true; \
+	if [ $$status -eq 0 ]; then echo "clock_report: the check passed a macro pin made late"; exit 1; fi; \
+	grep -q 'under -110 ps' $(OWNCHECK_DIR)/clock_report_negative.log || \
+	    { echo "clock_report: the late macro pin was not the miss (log $(OWNCHECK_DIR)/clock_report_negative.log)"; exit 1; }; \
+	echo "clock_report: fails on the late macro pin, as it must"
 
 vt-mix:
 	@mkdir -p $(OWNCHECK_DIR)
