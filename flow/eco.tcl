@@ -21,7 +21,13 @@ read_spef $flow_dir/5_3_eco_routed.spef
 backend_report eco.txt [format "routed: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f ps" \
     [slack_ps max] [tns_ps max] [slack_ps min] [tns_ps min]]
 
-# pins, places and masters before the repair
+# pins, places and footprints before the repair
+# the lvt and slvt cells of one function and size differ only in their threshold layers, so a swap of flavour
+# keeps every pin and wire in place; the footprint is the master's name without its flavour
+proc footprint {master} {
+    return [regsub {_ASAP7_75t_(L|SL|R)$} [$master getName] {}]
+}
+
 proc net_signatures {} {
     set signatures {}
     foreach net [[ord::get_db_block] getNets] {
@@ -31,7 +37,7 @@ proc net_signatures {} {
         set pins {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [footprint [$inst getMaster]] [$inst getLocation] [$inst getOrient]"
         }
         dict set signatures [$net getName] [lsort $pins]
     }
@@ -41,6 +47,7 @@ set before [net_signatures]
 set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set footprints [$inst getName] [footprint [$inst getMaster]]
 }
 
 # repair
@@ -68,19 +75,23 @@ backend_report eco.txt [format "hold repaired, changed nets estimated: setup wns
 # cells lose their wires
 set locked {}
 set moved 0
+set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED"} {
         continue
     }
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[dict exists $footprints $name] && [dict get $footprints $name] eq [footprint [$inst getMaster]]} {
+        if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+            incr swapped
+        }
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     } else {
         incr moved
     }
 }
-backend_report eco.txt "new and resized cells $moved"
+backend_report eco.txt "new and resized cells $moved, threshold swaps in place $swapped"
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -977,3 +977,37 @@ cell derate of that pin's buffer raised to 8.0
 .. code-block:: text
 
    zambezi_pct:clock_report func FF 1 of 24 macro clock pins lead their registers by under -110 ps, worst -208.3 ps at u_line_buffer.g_macro\[6\].u_sram.u_macro/wclk over u_merge.p2_inject_bit_b[0]$_DFF_P_
+
+Run eco-5
+---------
+
+The lvt and slvt cells of one function and size differ only in their
+threshold layers (their LEF views differ in LVTN and LVTP against SLVTN and
+SLVTP alone), so a swap of flavour needs no new wires. The ECO stage now
+compares cells by footprint, the master's name without its flavour, keeps
+swapped cells locked and leaves their nets routed. Run eco-5 took that stage
+to a copy of the routed database of signoff-11 (4 threads, by hand with the
+stage's environment and the flow SDC of commit 8eccc21):
+
+.. code-block:: text
+
+   routed: setup wns -38.8 tns -465.0, hold wns -56.9 tns -546.4 ps
+   [INFO RSZ-0051] Resized 222 instances: 19 up, 0 up match, 0 down, 203 VT
+   setup repaired, changed nets estimated: setup wns 1.9 tns 0.0, hold wns -56.9 tns -546.4 ps
+   [INFO RSZ-0046] Found 1850 endpoints with hold violations.
+   hold repaired, changed nets estimated: setup wns 1.1 tns 0.0, hold wns -2.9 tns -21.1 ps
+   new and resized cells 1468, threshold swaps in place 191
+   nets changed 2943
+
+191 of the 203 threshold swaps stayed in place, against 1,802 changed cells
+and 3,723 changed nets in eco-4. The hold pass still changed about 1,250
+cells, though its bound was 100 cells, and the detailed route of the changed
+nets ended as before:
+
+.. code-block:: text
+
+   Error: checkConnectivity break, net net3945
+   Error: checkConnectivity break, net ahb_hwdata[0]
+
+Which moves of the hold repair escape its bound was not traced. The ECO stage
+stays out of ``make finish``.
