@@ -1011,3 +1011,137 @@ nets ended as before:
 
 Which moves of the hold repair escape its bound was not traced. The ECO stage
 stays out of ``make finish``.
+
+Run signoff-12
+--------------
+
+Run signoff-12 was ``make signoff SIGNOFF_RECORD=1 SIGNOFF_JOBS=6`` in a clean
+checkout of commit 05c5676 (8 threads), with the synthesis and floorplan of
+signoff-11 copied in, whose inputs are unchanged. Every stage from placement
+on ran at 05c5676: placement 3.9 minutes, the tree 4.6, its repair 21.0,
+global route with its setup repair 53.1, the hold stage 5.3, detailed route
+21.4, finish, reports and picture 6.1, then the sign-off command and the own
+checks. The whole run took 2 hours 31 minutes, of which the sign-off command
+and the own checks took 31.
+
+With the fitted capacitance the global route read setup 58 ps worse than in
+signoff-11, and its setup repair took 53 minutes instead of 33. The hold stage
+kept the setup margin this time:
+
+.. code-block:: text
+
+   global route: setup wns -131.9 tns -12747.7, hold wns -66.9 tns -6695.6 ps
+   setup repaired: setup wns 20.2 tns 0.0, hold wns -40.0 tns -3583.9 ps
+   delay cells: setup wns 20.2 tns 0.0, hold wns 1.1 tns 0.0 ps
+   hold repaired: setup wns 20.2 tns 0.0, hold wns 2.1 tns 0.0 ps
+   after timing repair: setup wns 11.5 tns 0.0, hold wns 1.8 tns 0.0 ps
+   congestion markers 0
+
+Detailed route converged in 8 iterations (18,264, 3,899, 3,146, 173, 5, 2, 2
+and 0 violations). The sign-off command said:
+
+.. code-block:: text
+
+   SIGNOFF FAIL zambezi_pct (not signed off): 21 passed; failed: grid, ir, lvs, slack, clocks, electrical
+
+Of those, grid, LVS and electrical failed only on pending rows with nothing
+left under them: the port buffer now sits in a row with rails and a tap, and
+no pin is over the slew limit. Setup passed in every mode and corner, and so
+did the ``core_clk`` port skew. The rows that no longer fail are removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-11
+     - signoff-12
+   * - Setup, worst (ps)
+     - -38.8, 34 endpoints
+     - +11.7
+   * - Hold, worst (ps)
+     - -54.5
+     - -29.7 (shift SS), -12.8 (capture SS), -11.1 (FF), -3.2 (func SS)
+   * - Slew over the limit at SS
+     - 5 pins
+     - 0
+   * - Grid and LVS
+     - port buffer cut off
+     - pass
+   * - IR drop, VDD and VSS
+     - not judged
+     - 2.06%, 3.70%
+   * - Shift IR, VDD and VSS
+     - not judged
+     - 0.32%, 0.38%
+   * - Clock slew at TT, port skew of core_clk (ps)
+     - 60.5, 60.2
+     - 60.62, pass
+   * - Shift arrivals at SS: smallest gap, span, spread (ps)
+     - 174.6, 958.4, 142.1
+     - 161.0, 961.1, 156.6
+   * - Macro clock lead at FF, worst (ps)
+     - -91.3
+     - -71.7
+   * - Cell area (µm²), hold cells
+     - 7,090, 3,746 (4.72%)
+     - 7,002, 2,568 (3.39%)
+   * - Utilization of the L, final
+     - 58.7%
+     - 58.1%
+   * - Router violations, wire (mm)
+     - 0, 515
+     - 0, 505
+   * - Power (mW, estimate)
+     - 70.6
+     - 70.4
+
+The hold misses left, by class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Worst, endpoints
+   * - AHB inputs in shift (``ahb_htrans``, ``ahb_hwdata`` into ``u_ahb_regs``)
+     - -29.7 ps at SS (5), -16.8 ps at FF (65)
+   * - ``core_rst_n`` into ``u_core_reset_sync.stage1`` in capture
+     - -12.8 ps at SS (2)
+   * - Line-buffer write data from ``u_merge.p2_data`` at FF
+     - -11.1 ps (82 in func, 83 in capture)
+   * - ``scan_in[14]`` in func
+     - -3.2 ps at SS (1)
+
+The global route read all of them met by at least 1.8 ps. In shift the fabric
+registers clock through the fabric mux, whose output carries 37.5 fF and a
+slew of 254 ps at SS on the routed design, so they clock about 100 ps after the
+mean register of ``scan_clk3`` that the AHB inputs count from. How much of
+that the global route estimate missed was not traced. The line-buffer write
+data misses sit behind macro clock pins that lag their registers by up to
+41.5 ps at FF (``g_macro[1]``). No repair runs after detailed route, since the
+ECO stage is not reliable yet (run eco-5).
+
+The drop of VSS lies in the south-east, under the line buffer (worst tile
+3.70%, from ``scripts/ir_map.py`` on the sign-off command's
+``ir/VSS.voltage.csv``, 19 µm tiles, north at the top):
+
+.. code-block:: text
+
+   y\x         0     19     38     57     76     95    114    133
+     57    0.46   0.48   0.79   1.24   2.22   1.93   1.53   2.54
+     38    0.66   0.69   0.76   1.01   1.40   1.72   2.07   2.27
+     19    0.74   0.71   0.76   0.68   1.36   1.92   2.23   2.48
+      0    0.84   0.84   0.81   1.45   1.59   3.06   3.37   3.70
+   worst 3.70% (25.9 mV) at u_line_buffer.g_macro\[4\].u_sram.u_macro (147.02, 15.19) um
+
+VDD peaks at 2.06% at ``g_macro[8]`` (138.66, 62.02) µm. The north-west tiles
+stay under 0.9% on both rails. VSS has 60 feed points against 94 for VDD;
+whether the feed points or the macro grid under the line buffer set the VSS
+figure was not traced.
+
+The own checks: chains, Vt mix (SLVT 7.5%), hold-buffer area (3.39%), the scan
+shift simulation (16 of 16 chains), the shift drop (0.32% and 0.38%) and the
+four-state reset simulation pass. The shift arrivals and the utilization of
+the L (58.1%) fail. The clock report of 05c5676 still held the lead to 60 ps
+and failed at -71.7 ps. ``make clock-report`` of commit 6d9d5f7, with the
+restated bound of -110 ps, was then run on the same database and passed (func
+at SS, TT and FF, capture at FF), worst -71.7 ps at ``g_macro[6]`` ``rclk``.

@@ -432,3 +432,43 @@ without taps and macros. A dash means the stage did not produce the figure.
      - -
      - :doc:`closure_classes`
 
+   * - rc-1
+     - 48196f0 databases of signoff-11, timed by hand
+     - global route against routed parasitics, no repair
+     - -38.75 (global route with the fitted capacitance)
+     - -283.9
+     - -
+     - -
+     - -
+     - -
+     - :doc:`closure_classes`
+   * - cts-9
+     - 05c5676 step on the signoff-11 tree
+     - early clock leaves after the tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`closure_classes`
+   * - eco-5
+     - 8eccc21 on the signoff-11 database (scratch copy)
+     - routed-design ECO; detailed route broke
+     - +1.1 (estimated)
+     - 0
+     - -2.9 (estimated)
+     - -
+     - checkConnectivity breaks
+     - -
+     - :doc:`closure_classes`
+   * - signoff-12
+     - 05c5676, clean checkout
+     - sign-off; release 1.0 layout
+     - +11.7
+     - 0
+     - -29.7
+     - 0
+     - 0
+     - 7,001.8
+     - :doc:`closure_classes`
