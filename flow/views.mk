@@ -11,6 +11,8 @@ VIEWS_SPEF ?= $(FLOW_DIR)/6_final.spef
 VIEWS_NETLIST ?= $(FLOW_DIR)/6_final.v
 VIEWS_GDS ?= $(FLOW_DIR)/6_final.gds
 VIEWS_DEVELOP ?= 0
+# the run that the manifest names beside the commit, for example VIEWS_RUN=signoff-12
+VIEWS_RUN ?=
 
 VIEWS_ENV = $(FLOW_ENV) FLOW_THREADS=$(VIEWS_THREADS) OPENBLAS_NUM_THREADS=$(VIEWS_THREADS) \
     OMP_NUM_THREADS=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_ODB=$(VIEWS_ODB) \
@@ -29,7 +31,8 @@ views: views-abstract $(VIEWS_MODELS) $(VIEWS_FLAT) views-check views-copies
 	        $(FLOW_TOP).v $(FLOW_TOP).spef $(foreach mode,$(VIEWS_MODES),$(FLOW_TOP)_$(mode).sdc) \
 	        $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(FLOW_TOP)_$(mode)_$(corner).sdc)) \
 	    $(if $(filter 1,$(VIEWS_DEVELOP)),--may-skip $(FLOW_TOP).gds) \
-	    --source "database $(VIEWS_ODB)" \
+	    --source "commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)$(if $(VIEWS_RUN), run $(VIEWS_RUN))" \
+	        "database $(VIEWS_ODB)" \
 	        "parasitics $(or $(VIEWS_SPEF),estimated from placement)" \
 	        "netlist $(or $(VIEWS_NETLIST),written from the database)" \
 	        "gds $(VIEWS_GDS)" \
