@@ -9,13 +9,10 @@ provide, and what the block assumes of its neighbours. The behaviour at the
 ports and registers is specified in *Zambezi-PCT interface*, and the sizes,
 budgets and margins are derived in *Zambezi-PCT specification*.
 
-Most figures below are those of the route-2 layout (commit 3a7c33a), which
-runs signoff-2 and signoff-3 checked. Run signoff-11 (commit 10008fe) routed
-the current flow, with SLVT clock trees, the joined macro grid and the
-``core_clk`` port buffer, and its sign-off figures are given under Open items.
-The views and the drop figures have not yet been
-written from that layout. The block is not signed off, and no release has
-been made.
+These notes describe release 1.0, the layout of run signoff-12 (commit
+05c5676), and its figures are those of that run unless a section names
+another. The views were written from that layout by ``make views``. The block
+is not signed off, and its open items are listed at the end.
 
 Outline
 -------
@@ -148,9 +145,9 @@ defined.
 
 The grid runs rails on M1 and M2, straps on M5 and M6 at a 5.4 µm pitch,
 straps on M7 at a 4 µm pitch and wide straps on M8 and M9 at a 6 µm pitch. Each
-bump feeds the M9 straps under its pad. The route-2 layout has M7 straps
-1.0 µm wide and no vias from the macro grid's M6 to M7. The current flow draws
-0.544 µm and adds those vias (*Zambezi-PCT specification*, section Power).
+bump feeds the M9 straps under its pad. The M7 straps are 0.544 µm wide, and
+the macro grid's M6 joins them by vias (*Zambezi-PCT specification*, section
+Power).
 
 .. list-table::
    :header-rows: 1
@@ -161,21 +158,24 @@ bump feeds the M9 straps under its pad. The route-2 layout has M7 straps
      - Current a rail at 0.7 V
      - Run
    * - Functional, full-rate merge traffic over 306.9 to 2,658.9 ns
-     - 69.8 mW (52.5 mW of instances, 17.3 mW of macros)
+     - 70.4 mW
      - about 100 mA
-     - signoff-power-1 on the route-2 layout
+     - signoff-12
    * - Shift at 200 MHz, every flip-flop output toggling in half the cycles,
        macros at 0.1 mW each
-     - 8.6 mW
-     - about 12 mA
-     - own shift IR check on the route-2 layout
+     - 8.85 mW
+     - about 13 mA
+     - own shift IR check of signoff-12
 
 The functional figure is the mean over the workload's window, and the shift
 figure a vectorless estimate. The current is the power over the 0.7 V supply
 that the sign-off IR analysis takes. The functional figure rests on the
 macros' typical-only view and their specified power, so it is an estimate. The
 corner of either power figure, the peak current and the share of each bump are
-not defined. The static IR drop is an open item.
+not defined. The static drop at the functional workload is 2.06% on VDD and
+3.70% on VSS against the 2.4% limit, worst at ``u_line_buffer.g_macro[4]``
+(147.02, 15.19) µm, and in shift 0.32% and 0.38% (run signoff-12). The VSS
+figure is an open item.
 
 Clocks
 ------
@@ -460,8 +460,8 @@ cycle, and ``scan_out`` is compared at 4.5 ns with the bit sent one chain
 length earlier, inverted for a chain of odd length. No delays are read, so the
 simulation checks the connection and the order of the chains and not their
 timing. The result is written to ``build/ownchecks/scan_shift/run.log`` and
-passes with ``scan_shift_tb: PASS``. All 16 chains passed on the route-2
-netlist, in the own checks of runs signoff-1 and signoff-3.
+passes with ``scan_shift_tb: PASS``. All 16 chains passed on the final
+netlist of run signoff-12.
 
 Test patterns, fault coverage and a memory test of the macros are not defined
 in the repository.
@@ -614,11 +614,13 @@ the sign-off run are written from the floorplan's bumps
 (``build/flow/bumps.csv``) by ``scripts/power_sources.py``. ``make signoff``
 fails when the committed sources differ from the bumps.
 
-The views of the route-2 layout (manifest recorded with commit 586c5b3) are an
-abstract of 152.28 × 152.28 µm with 1,881 pins, timing models at 0.63 V (SS),
-0.7 V (TT) and 0.77 V (FF), and a netlist of 42,831 instances without fillers,
-taps and decaps. That manifest predates the written constraints of each mode
-and corner.
+The views of release 1.0 were written from the layout of run signoff-12 at
+commit 05c5676, and the manifest was renewed at commit 0b7ef83, where every
+stage was reused by content. They are an abstract of 152.28 × 152.28 µm with
+1,881 pins, timing models with 1,879 signal pins and 3,158 arcs at 0.63 V
+(SS), 0.7 V (TT) and 0.77 V (FF), a netlist of 43,378 instances without
+fillers, taps and decaps, the SPEF of 44,816 nets, the mode constraints and
+the constraints written out for each mode and corner.
 
 The views have these limits:
 
@@ -638,7 +640,10 @@ Open items
 ----------
 
 The design is not signed off. The items below are those that the sign-off
-configuration lists as pending after run signoff-11, with its figures.
+configuration lists as pending after run signoff-12, with its figures. Setup,
+the supply grid, LVS, DRC, slew, the ``core_clk`` port skew, the shift drop,
+the macro clock lead (at least -110 ps at FF, worst -71.7 ps) and the scan
+chains pass.
 
 .. list-table::
    :header-rows: 1
@@ -649,38 +654,22 @@ configuration lists as pending after run signoff-11, with its figures.
      - Limit
      - Figure
    * - Timing
-     - Setup, functional mode at SS
-     - 0 ps
-     - -38.8 ps, 34 of 18,136 endpoints, total -0.48 ns
-   * - Timing
      - Hold, every mode and corner
      - 0 ps
-     - -54.5 ps at worst (functional and capture at SS, ``scan_in[5]``), -43.8 ps on 253 endpoints at FF, -28.5 ps in shift at SS
-   * - Electrical
-     - Slew at SS, every mode
-     - 320 ps
-     - 5 pins over, 340 ps at worst, the inputs of output port buffers
-   * - Supply grid and LVS
-     - ``core_clk_port_buffer``
-     - connected, n-well tapped
-     - VDD and VSS pins cut off from the grid, n-well without a tap
+     - -29.7 ps in shift at SS (AHB inputs into ``u_ahb_regs``, 5 endpoints, 65 at FF), -12.8 ps in capture at SS (``core_rst_n``), -11.1 ps at FF on 82 endpoints (line-buffer write data), -3.2 ps in func at SS (``scan_in[14]``)
    * - IR drop
-     - VDD and VSS, functional workload and shift
+     - VSS, functional workload
      - 2.4%
-     - not judged while the grid is not in one piece; 19.35% and 22.0% on the route-2 layout, before the macro grid was joined to the M7 straps
+     - 3.70% at ``u_line_buffer.g_macro[4]`` (147.02, 15.19) µm; VDD 2.06%
    * - Clocks
-     - Clock slew at TT, port skew of ``core_clk``
-     - 60 ps, 58.8 ps
-     - 60.5 ps on 2 pins, 60.2 ps
+     - Clock slew at TT
+     - 60 ps
+     - 60.62 ps on 2 of 8,533 pins
    * - Clocks
      - Shift-group arrivals with OCV
      - gaps of 200 ps or more, span of 900 ps or less, spread of 50 ps
-     - SS: gaps 174.6 to 197.5 ps, span 958.4 ps, spread 142.1 ps. FF: span 918.2 ps, spread 98.6 ps.
-   * - Clocks
-     - Macro clock lead at FF
-     - 60 ps
-     - -91.3 ps at worst, every pin under 60 ps; the macro inputs are held by delay cells
+     - SS: gaps 175.7, 161.0 and 207.8 ps, span 961.1 ps, spread 156.6 ps. FF: gaps met, span 913.5 ps, spread 106.0 ps.
    * - Floorplan
      - Utilization of the L, final
      - 50 to 56%
-     - 58.7%
+     - 58.1%

@@ -78,9 +78,9 @@ are dropped, so that it holds only the block's own wires, pins and cells. The
 script stops when one of those shapes, or a pin of the abstract, lies inside
 the notch, and when the bloated abstract blocks a layer with anything other
 than the whole die. Shapes may touch the notch's edges. On the routed design
-of run signoff-3 (commit 8b6c606), ``make views`` blocks 13 layers (LVTN,
-LVTP, SLVTN, SLVTP and M1 to M9), and none of the 16,241 shapes of the block
-lies in the notch.
+of run signoff-12 (commit 05c5676, release 1.0), ``make views`` blocks 13
+layers (LVTN, LVTP, SLVTN, SLVTP and M1 to M9), and none of the 20,781 shapes
+of the block lies in the notch.
 
 The kit's technology LEF defines no OVERLAP layer, so the outline cannot be
 given as an overlap shape: an obstruction on ``OVERLAP`` reads with the
