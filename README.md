@@ -32,6 +32,7 @@ five group clock trees of the same run from the muxes at the south edge, and
 | `doc/integration.rst` | Integration notes: outline and notch, pins, supplies, clocks, port budgets, resets, test, macros, open items |
 | `doc/handoff/scan_chains.txt` | The scan chain description (generated, see its first line) |
 | `runs/index.rst` | The run table and the record of each run that decided something |
+| `runs/release_1_0.rst` | The record of release 1.0: its run, verdict, deliverables and worst path |
 
 ## Targets and results
 
