@@ -20,7 +20,9 @@ The run took 2 hours 31 minutes on 8 threads from placement to the end of the
 own checks, with the synthesis and floorplan of the previous run reused by
 content. ``make views`` then wrote the hand-off views from the same layout in
 8 minutes, beside the sign-off command, and its manifest (``build/views/views.txt``) was renewed at commit
-0b7ef83 with every stage reused.
+0b7ef83 with every stage reused. ``make finish`` at commit 8caadd0 in the same
+checkout found every stage from synthesis to the picture up to date, so the
+later commits rebuild the same layout.
 
 Deliverables
 ------------
