@@ -1111,11 +1111,29 @@ The hold misses left, by class:
    * - ``scan_in[14]`` in func
      - -3.2 ps at SS (1)
 
-The global route read all of them met by at least 1.8 ps. In shift the fabric
-registers clock through the fabric mux, whose output carries 37.5 fF and a
-slew of 254 ps at SS on the routed design, so they clock about 100 ps after the
-mean register of ``scan_clk3`` that the AHB inputs count from. How much of
-that the global route estimate missed was not traced. The line-buffer write
+The global route read all of them met by at least 1.8 ps with the flow
+constraints. For the worst, the hold stage's database ``5_1_grt.odb`` timed by
+hand at SS with global route parasitics gives:
+
+.. code-block:: text
+
+   flow.sdc:  ahb_htrans[1] (input port clocked by scan_clk3), input external delay 1240.97, slack 36.45 (MET)
+   shift.sdc: ahb_htrans[1] (input port clocked by scan_clk3), input external delay 1159.6, slack -44.9 (VIOLATED)
+
+The two constraints give the same budget against the mean arrival of
+``scan_clk3``, but the mean differs by 81 ps. In the flow constraints
+``scan_en`` is free, so the mean counts every register of the back group,
+those behind clock gates too. In the shift constraints ``scan_en`` is held at
+1, under which OpenSTA passes no edge through a clock gate, so the mean counts
+only the ungated registers, which clock earlier. That reading follows from
+the two constraints and the sign-off reference pin (``u_reg_file.perr_q[3]``,
+an ungated register); the two means were not compared register by register.
+The fabric registers clock
+through the fabric mux, whose output carries 37.5 fF and a slew of 254 ps at
+SS on the routed design, about 100 ps after that earlier mean. The flow's hold
+repair therefore saw these paths 81 ps easier than sign-off does. The fix is a
+shift-mode reference in the flow constraints taken over the ungated registers,
+as sign-off takes it; it is not made yet. The line-buffer write
 data misses sit behind macro clock pins that lag their registers by up to
 41.5 ps at FF (``g_macro[1]``). No repair runs after detailed route, since the
 ECO stage is not reliable yet (run eco-5).

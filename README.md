@@ -106,7 +106,9 @@ Open, each listed in `signoff/pending` with its figure:
 - Hold in every mode and corner, down to -29.7 ps: the AHB inputs in shift,
   `core_rst_n` in capture, the line-buffer write data at FF and one scan
   input. The hold repair at global route read every endpoint met by 1.8 ps or
-  more, and no repair runs after detailed route.
+  more. For the AHB inputs in shift, the flow constraints count the budget
+  from the mean of every `scan_clk3` register, 81 ps later than sign-off's
+  mean over the ungated registers. No repair runs after detailed route.
 - The VSS drop of 3.70% in the south-east under the line buffer, against
   2.06% on VDD.
 - Clock slew at TT, 60.62 ps on 2 pins at the end of a long leaf wire.
