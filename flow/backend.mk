@@ -8,15 +8,21 @@ GRT_SETUP_MARGIN_PS ?= 20
 GRT_HOLD_MARGIN_PS ?= 10
 GRT_HOLD_BUFFER_PCT ?= 1
 GRT_BUFFER_PCT ?= 0.5
-# the repair on the routed design's own parasitics: margins in ps, setup moves and hold cells at most
-ECO_SETUP_MARGIN_PS ?= 0
-ECO_SETUP_MOVES ?= 50
-ECO_HOLD_MARGIN_PS ?= 5
-ECO_HOLD_CELLS ?= 100
+# the hold eco on the routed design: hold margins in ps by round, the setup it must leave, and the clock pin
+# slew at the typical corner above which a leaf's far pins get a buffer of their own (the limit is 60 ps).
+# sign-off read the worst shift hold 2.1 ps worse than the eco's own timing, the other modes within 0.1 ps
+# (run signoff-12), hence the wider shift margin
+ECO_ROUNDS ?= 2
+ECO_HOLD_MARGIN_PS ?= 4 1
+ECO_SHIFT_HOLD_MARGIN_PS ?= 5.5 2.5
+ECO_SETUP_MARGIN_PS ?= 10
+ECO_CLOCK_SLEW_PS ?= 58
+ECO_CLOCK_BUFFER ?= BUFx4f_ASAP7_75t_SL
 BACKEND_ENV = $(FLOW_ENV) FLOW_THREADS=$(BACKEND_THREADS) FLOW_GRT_SETUP_MARGIN_PS=$(GRT_SETUP_MARGIN_PS) \
     FLOW_GRT_HOLD_MARGIN_PS=$(GRT_HOLD_MARGIN_PS) FLOW_GRT_HOLD_BUFFER_PCT=$(GRT_HOLD_BUFFER_PCT) FLOW_GRT_BUFFER_PCT=$(GRT_BUFFER_PCT) \
-    FLOW_ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) FLOW_ECO_SETUP_MOVES=$(ECO_SETUP_MOVES) \
-    FLOW_ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) FLOW_ECO_HOLD_CELLS=$(ECO_HOLD_CELLS)
+    FLOW_ECO_HOLD_MARGIN_PS="$(ECO_HOLD_MARGIN_PS)" FLOW_ECO_SHIFT_HOLD_MARGIN_PS="$(ECO_SHIFT_HOLD_MARGIN_PS)" \
+    FLOW_ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) FLOW_ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) \
+    FLOW_ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER)
 BACKEND_OPENROAD = $(FLOW_OPENROAD) -no_init -no_splash -exit -threads $(BACKEND_THREADS)
 BACKEND_SETUP := flow/backend_setup.tcl $(FLOW_CELL_LIBS) $(FLOW_MACRO_LIBS)
 BACKEND_MODES := func shift capture
@@ -71,21 +77,22 @@ route: route-global
 	    -- $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/drt.tcl
 	@cat $(FLOW_DIR)/reports/drt.txt
 
-# repair on the routed design's own parasitics; not yet part of finish (runs eco-1 to eco-3)
 eco: route
 	@$(FLOW_STAMP) --stage eco --stamp $(FLOW_DIR)/5_3_eco.stamp --log $(FLOW_DIR)/logs/5_3_eco.log \
-	    --inputs $(FLOW_DIR)/5_route.odb $(BACKEND_SETUP) $(FLOW_SDC) flow/eco.tcl \
-	    --settings THREADS=$(BACKEND_THREADS) SETUP_MARGIN=$(ECO_SETUP_MARGIN_PS) SETUP_MOVES=$(ECO_SETUP_MOVES) \
-	        HOLD_MARGIN=$(ECO_HOLD_MARGIN_PS) HOLD_CELLS=$(ECO_HOLD_CELLS) \
+	    --inputs $(FLOW_DIR)/5_route.odb $(BACKEND_SETUP) flow/eco.sh flow/eco_extract.tcl flow/eco_slack.tcl \
+	        flow/eco.tcl $(foreach mode,$(BACKEND_MODES),constraints/$(mode).sdc) \
+	    --settings THREADS=$(BACKEND_THREADS) ROUNDS=$(ECO_ROUNDS) HOLD_MARGIN="$(ECO_HOLD_MARGIN_PS)" \
+	        SHIFT_HOLD_MARGIN="$(ECO_SHIFT_HOLD_MARGIN_PS)" SETUP_MARGIN=$(ECO_SETUP_MARGIN_PS) \
+	        CLOCK_SLEW=$(ECO_CLOCK_SLEW_PS) CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) \
 	    --outputs $(FLOW_DIR)/5_3_eco.odb \
-	    -- $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/eco.tcl
+	    -- $(BACKEND_ENV) sh flow/eco.sh $(ECO_ROUNDS)
 	@cat $(FLOW_DIR)/reports/eco.txt
 
-finish: route backend-reports backend-image
+finish: eco backend-reports backend-image
 
-finish-views: route
+finish-views: eco
 	@$(FLOW_STAMP) --stage finish --stamp $(FLOW_DIR)/6_final.stamp --log $(FLOW_DIR)/logs/6_finish.log \
-	    --inputs $(FLOW_DIR)/5_route.odb flow/backend_setup.tcl flow/finish.tcl scripts/stream_gds.py \
+	    --inputs $(FLOW_DIR)/5_3_eco.odb flow/backend_setup.tcl flow/finish.tcl scripts/stream_gds.py \
 	    --outputs $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v \
 	        $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.gds \
 	    -- sh -c '$(BACKEND_ENV) $(BACKEND_OPENROAD) flow/finish.tcl && \

@@ -1,123 +1,251 @@
 source [file join [file dirname [info script]] backend_setup.tcl]
 
-read_corners {ss ff}
+set round $::env(ECO_ROUND)
+# hold margins of this round
+# the first round routes the whole design again, which moved untouched hold slacks by -4.6 ps at the first
+# percentile (run eco-6), so it takes a wider margin than the later rounds
+set margin [lindex $::env(FLOW_ECO_HOLD_MARGIN_PS) [expr {min($round, [llength $::env(FLOW_ECO_HOLD_MARGIN_PS)]) - 1}]]
+set shift_margin [lindex $::env(FLOW_ECO_SHIFT_HOLD_MARGIN_PS) \
+    [expr {min($round, [llength $::env(FLOW_ECO_SHIFT_HOLD_MARGIN_PS)]) - 1}]]
+set hold_margins [dict create func $margin capture $margin shift $shift_margin]
+set setup_margin $::env(FLOW_ECO_SETUP_MARGIN_PS)
+read_corners {ss}
 read_physical_views
-read_db $flow_dir/5_route.odb
-set ::clock_tree_built 1
-read_flow_sdc
-set_backend_rc
-set_dont_use [get_lib_cells $::env(FLOW_DONT_USE)]
-begin_report eco.txt
+read_db $::env(ECO_DB)
 set block [ord::get_db_block]
-set_routing_layers -signal M2-M7 -clock M4-M7
-
-# parasitics of the routed design
-# read back from a spef so that both corners take them; nets that the repair changes are estimated from
-# their placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/5_3_eco_routed.spef
-read_spef $flow_dir/5_3_eco_routed.spef
-backend_report eco.txt [format "routed: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f ps" \
-    [slack_ps max] [tns_ps max] [slack_ps min] [tns_ps min]]
-
-# pins, places and footprints before the repair
-# the lvt and slvt cells of one function and size differ only in their threshold layers, so a swap of flavour
-# keeps every pin and wire in place; the footprint is the master's name without its flavour
-proc footprint {master} {
-    return [regsub {_ASAP7_75t_(L|SL|R)$} [$master getName] {}]
+set report eco.txt
+if {$round == 1} {
+    begin_report $report
 }
 
-proc net_signatures {} {
-    set signatures {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [footprint [$inst getMaster]] [$inst getLocation] [$inst getOrient]"
-        }
-        dict set signatures [$net getName] [lsort $pins]
+# slacks and delays by mode and corner
+# an endpoint needs the delay that clears its worst hold slack at each corner by its mode's margin; its setup
+# slack is the worst over every mode and corner
+set need {}
+set slow_clock_pins {}
+set setup {}
+set early {}
+set late {}
+foreach path $::env(ECO_SLACKS) {
+    if {![regexp {_(func|shift|capture)_(ss|tt|ff)\.txt$} $path -> mode corner]} {
+        error "no mode and corner in the name of $path"
     }
-    return $signatures
+    set file [open $path]
+    set lines [split [string trim [read $file]] "\n"]
+    close $file
+    if {[llength $lines] < 1000} {
+        error "$path holds [llength $lines] lines"
+    }
+    foreach line $lines {
+        switch -regexp -matchvar fields -- $line {
+            {^endpoint (\S+) (-?[0-9.]+) (-?[0-9.]+)$} {
+                lassign $fields -> pin hold_slack setup_slack
+                set delay [expr {[dict get $hold_margins $mode] - $hold_slack}]
+                if {$delay > 0 && (![dict exists $need $pin $corner] || $delay > [dict get $need $pin $corner])} {
+                    dict set need $pin $corner $delay
+                }
+                if {![dict exists $setup $pin] || $setup_slack < [dict get $setup $pin]} {
+                    dict set setup $pin $setup_slack
+                }
+            }
+            {^delay (\S+) ([0-9.]+) ([0-9.]+) [0-9]+$} {
+                lassign $fields -> master fast slow
+                if {![dict exists $early $master $corner] || $fast < [dict get $early $master $corner]} {
+                    dict set early $master $corner $fast
+                }
+                if {![dict exists $late $master] || $slow > [dict get $late $master]} {
+                    dict set late $master $slow
+                }
+            }
+            {^clock_slew (\S+) ([0-9.]+)$} {
+                lassign $fields -> pin slew
+                dict set slow_clock_pins $pin $slew
+            }
+            default {
+                error "cannot read '$line' in $path"
+            }
+        }
+    }
 }
-set before [net_signatures]
+
+# delay chains, smallest first
+# a chain gains its cells' fastest delays at each corner and costs their slowest in setup
 set masters {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-    dict set footprints [$inst getName] [footprint [$inst getMaster]]
+foreach master {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L} {
+    if {[dict exists $early $master] && [llength [dict keys [dict get $early $master]]] == 3} {
+        lappend masters $master
+    }
 }
-
-# repair
-# the change is kept to tens of cells: setup by resizing alone, then one pass of hold repair with the delay
-# cells under a bound of cells, so that only a few nets need new wires
-remove_fillers
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN_PS) -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal -max_iterations $::env(FLOW_ECO_SETUP_MOVES) -verbose
-backend_report eco.txt [format "setup repaired, changed nets estimated: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f ps" \
-    [slack_ps max] [tns_ps max] [slack_ps min] [tns_ps min]]
-set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-unset_dont_use $delay_cells
-set percent [expr {100.0 * $::env(FLOW_ECO_HOLD_CELLS) / [llength [$block getInsts]]}]
-if {[catch {repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN_PS) -max_buffer_percent $percent \
-        -max_iterations 1 -verbose} message]} {
-    backend_report eco.txt "hold repair stopped: $message"
+if {[llength $masters] == 0} {
+    error "no delays measured for the eco cells"
 }
-set_dont_use $delay_cells
-backend_report eco.txt [format "hold repaired, changed nets estimated: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f ps" \
-    [slack_ps max] [tns_ps max] [slack_ps min] [tns_ps min]]
+set chains {}
+foreach first $masters {
+    lappend chains [list $first]
+    foreach second $masters {
+        lappend chains [list $first $second]
+        foreach third $masters {
+            lappend chains [list $first $second $third]
+        }
+    }
+}
+proc chain_area {chain} {
+    set area 0.0
+    foreach master $chain {
+        set cell [[ord::get_db] findMaster $master]
+        set area [expr {$area + [$cell getWidth] * [$cell getHeight]}]
+    }
+    return $area
+}
+set chains [lsort -command {apply {{a b} {expr {[chain_area $a] < [chain_area $b] ? -1 : [chain_area $a] > [chain_area $b]}}}} $chains]
 
-# legalization of the new and resized cells only
-# every other cell is locked around the placer, so no routed cell moves and only the nets of the changed
-# cells lose their wires
-set locked {}
-set moved 0
-set swapped 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED"} {
+# endpoints within the hold margin
+# each gets the smallest chain in front of its pin that clears the margin at every corner and leaves the setup
+# margin; ports and endpoints without room in setup are listed and left
+set plan {}
+set left {}
+dict for {pin delays} $need {
+    if {[get_pins -quiet $pin] eq ""} {
+        lappend left "$pin port"
         continue
     }
-    if {[dict exists $footprints $name] && [dict get $footprints $name] eq [footprint [$inst getMaster]]} {
-        if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-            incr swapped
+    set room [expr {[dict get $setup $pin] - $setup_margin}]
+    set found {}
+    foreach chain $chains {
+        set cost 0.0
+        foreach master $chain {
+            set cost [expr {$cost + [dict get $late $master]}]
         }
+        if {$cost > $room} {
+            continue
+        }
+        set enough 1
+        dict for {corner delay} $delays {
+            set gain 0.0
+            foreach master $chain {
+                set gain [expr {$gain + [dict get $early $master $corner]}]
+            }
+            if {$gain < $delay} {
+                set enough 0
+            }
+        }
+        if {$enough} {
+            set found $chain
+            break
+        }
+    }
+    if {$found eq ""} {
+        lappend left [format "%s needs %s, setup room %.1f ps" $pin $delays $room]
+        continue
+    }
+    dict set plan $pin $found
+}
+backend_report $report "eco round $round: [dict size $plan] endpoints get delay cells, [llength $left] are left"
+foreach line $left {
+    backend_report $report "eco round $round left: $line"
+}
+
+# clock pins near the slew limit
+# the slow pins of a leaf net sit at the end of its longest wires, so a buffer at their centre takes them off
+# the net, and the hold repair of the next round sees their later clock
+set slew_nets {}
+dict for {name slew} $slow_clock_pins {
+    set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+    dict lappend slew_nets $net $name
+    backend_report $report [format "eco round %d: clock pin %s at %.1f ps on %s" $round $name $slew $net]
+}
+if {[dict size $plan] == 0 && [dict size $slew_nets] == 0} {
+    write_db $::env(ECO_OUT_DB)
+    exit
+}
+
+# insertion
+# the cells go in front of the endpoint pin, placed at the pin and legalized below
+remove_fillers
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
+set nets {}
+set count 0
+dict for {name chain} $plan {
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set index 0
+    foreach master $chain {
+        set net [get_nets -of_objects $pin]
+        lappend nets [sta::sta_to_db_net $net]
+        insert_buffer -buffer_cell $master -net [get_full_name $net] -load_pins $pin \
+            -buffer_name hold_mend_eco_${round}_${count}_$index -net_name hold_mend_eco_net_${round}_${count}_$index \
+            -location $location
+        incr index
+    }
+    lappend nets [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    incr count
+}
+set index 0
+dict for {name pins} $slew_nets {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found pin_x pin_y
+        set x [expr {$x + [ord::dbu_to_microns $pin_x] / [llength $pins]}]
+        set y [expr {$y + [ord::dbu_to_microns $pin_y] / [llength $pins]}]
+    }
+    lappend nets [sta::sta_to_db_net [get_nets $name]]
+    insert_buffer -buffer_cell $::env(FLOW_ECO_CLOCK_BUFFER) -net $name -load_pins [get_pins $pins] \
+        -buffer_name eco_clock_${round}_$index -net_name eco_clock_net_${round}_$index -location [list $x $y]
+    lappend nets [sta::sta_to_db_net [get_nets eco_clock_net_${round}_$index]]
+    incr index
+}
+set nets [lsort -unique $nets]
+backend_report $report "eco round $round: $count chains, $index clock buffers, [llength $nets] nets changed"
+
+# legalization of the new cells only
+# every other cell is locked around the placer, so no routed cell moves
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match hold_mend_eco_* [$inst getName]] && ![string match eco_clock_* [$inst getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
-    } else {
-        incr moved
     }
 }
-backend_report eco.txt "new and resized cells $moved, threshold swaps in place $swapped"
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
-# wires of the changed nets
-set after [net_signatures]
-set changed {}
-dict for {name pins} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-        lappend changed $name
-    }
+# wires
+# in the first round every signal wire is taken up and the whole design routed again from its global route, in
+# which only the changed nets differ: a route of the changed nets alone stopped in its third iteration on a pin
+# of a rerouted broadcast net that it found without an access point (DRT-1231), with or without a free site
+# beside each new cell and after pin_access (run eco-6). later rounds change a few nets and route only those;
+# where that route stops, the database of the round before is kept
+if {$round == 1} {
+    set nets [lmap net [$block getNets] {expr {[$net getSigType] in {POWER GROUND} ? [continue] : $net}}]
 }
-backend_report eco.txt "nets changed [llength $changed]"
-foreach name $changed {
-    set wire [[$block findNet $name] getWire]
+foreach net $nets {
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $flow_dir/reports/eco_violations.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+if {[catch {detailed_route -output_drc $flow_dir/reports/eco_${round}_violations.rpt -droute_end_iter 64 -or_seed 1 \
+        -verbose 1} message]} {
+    if {$round == 1} {
+        error "eco route stopped: $message"
+    }
+    backend_report $report "eco round $round: route stopped ($message), the database of round [expr {$round - 1}] is kept"
+    exit 3
+}
 
-set antennas [check_antennas -report_file $flow_dir/reports/eco_antennas.txt]
-backend_report eco.txt "antenna violations after the eco route $antennas"
+set antennas [check_antennas -report_file $flow_dir/reports/eco_${round}_antennas.txt]
+backend_report $report "eco round $round: antenna violations $antennas"
 if {$antennas > 0} {
     error "$antennas antenna violations"
 }
@@ -128,24 +256,13 @@ global_connect
 check_placement -verbose
 
 set violations 0
-if {[file exists $flow_dir/reports/eco_violations.rpt]} {
-    set file [open $flow_dir/reports/eco_violations.rpt]
+if {[file exists $flow_dir/reports/eco_${round}_violations.rpt]} {
+    set file [open $flow_dir/reports/eco_${round}_violations.rpt]
     set violations [regexp -all -line {^violation type} [read $file]]
     close $file
 }
-backend_report eco.txt "router violations $violations"
-
-# the database is written before extraction, which drops the router's patches
-write_db $flow_dir/5_3_eco.odb
-
-# slack on the new wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/5_3_eco_final.spef
-read_spef $flow_dir/5_3_eco_final.spef
-backend_report eco.txt [format "after the eco route: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f ps" \
-    [slack_ps max] [tns_ps max] [slack_ps min] [tns_ps min]]
-
+backend_report $report "eco round $round: router violations $violations"
 if {$violations > 0} {
     error "$violations router violations after the eco route"
 }
+write_db $::env(ECO_OUT_DB)

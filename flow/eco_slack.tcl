@@ -1,0 +1,76 @@
+source [file join [file dirname [info script]] backend_setup.tcl]
+
+set mode $::env(ECO_MODE)
+set corner $::env(ECO_CORNER)
+read_corners [list $corner]
+read_physical_views
+read_db $::env(ECO_DB)
+read_spef $::env(ECO_SPEF)
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+
+# shift clocks through the clock gates as in the reports of the final layout
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SE"]
+    set_case_analysis 0 [get_pins -of_objects [get_cells {u_clock_mux_*.u_clock_select}] -filter "name == A2"]
+    set_case_analysis 1 [get_pins -of_objects [get_cells {u_clock_mux_*.u_clock_select}] -filter "name == B2"]
+}
+
+# endpoint slacks
+# every endpoint with its worst hold and setup slack in ps; an endpoint without a path has no line
+set file [open $::env(ECO_OUT) w]
+set endpoints 0
+foreach pin [sta::endpoints] {
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {$hold eq "INF" || $setup eq "INF" || abs($hold) > 1e6 || abs($setup) > 1e6} {
+        continue
+    }
+    puts $file [format "endpoint %s %.2f %.2f" [get_full_name $pin] $hold $setup]
+    incr endpoints
+}
+
+# register clock pins near the slew limit, which holds at the typical corner
+if {$corner eq "tt"} {
+    foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+        if {[string match fakeregfile_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew > $::env(FLOW_ECO_CLOCK_SLEW_PS)} {
+            puts $file [format "clock_slew %s %.2f" [get_full_name $pin] $slew]
+        }
+    }
+}
+
+# delays of the cells that the eco inserts
+# per master on the layout, the lower quartile of its faster arc and the upper quartile of its slower one
+foreach master {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L} {
+    set early {}
+    set late {}
+    foreach inst [get_cells -quiet -filter "ref_name == $master"] {
+        set name [get_full_name $inst]
+        set input [get_pins $name/A]
+        set output [get_pins $name/Y]
+        set arrivals {}
+        foreach edge {min_rise min_fall max_rise max_fall} {
+            lappend arrivals [get_property $input arrival_$edge] [get_property $output arrival_$edge]
+        }
+        if {[lsearch -regexp $arrivals {(?i)inf}] >= 0} {
+            continue
+        }
+        lassign $arrivals in_min_rise out_min_rise in_min_fall out_min_fall in_max_rise out_max_rise in_max_fall out_max_fall
+        lappend early [expr {min($out_min_rise - $in_min_rise, $out_min_fall - $in_min_fall)}]
+        lappend late [expr {max($out_max_rise - $in_max_rise, $out_max_fall - $in_max_fall)}]
+    }
+    set count [llength $early]
+    if {$count > 0} {
+        set early [lsort -real $early]
+        set late [lsort -real $late]
+        puts $file [format "delay %s %.2f %.2f %d" $master [lindex $early [expr {$count / 4}]] \
+            [lindex $late [expr {(3 * $count) / 4}]] $count]
+    }
+}
+close $file
+puts "$mode $corner: $endpoints endpoints"
