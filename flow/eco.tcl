@@ -198,7 +198,7 @@ dict for {name pins} $slew_nets {
     lappend nets [sta::sta_to_db_net [get_nets $name]]
     insert_buffer -buffer_cell $::env(FLOW_ECO_CLOCK_BUFFER) -net $name -load_pins [get_pins $pins] \
         -buffer_name eco_clock_${round}_$index -net_name eco_clock_net_${round}_$index -location [list $x $y]
-    lappend nets [sta::sta_to_db_net [get_nets eco_clock_net_${round}_$index]]
+    lappend nets [sta::sta_to_db_net [get_nets -of_objects [get_pins [lindex $pins 0]]]]
     incr index
 }
 set nets [lsort -unique $nets]
