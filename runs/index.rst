@@ -472,3 +472,23 @@ without taps and macros. A dash means the stage did not produce the figure.
      - 0
      - 7,001.8
      - :doc:`closure_classes`
+   * - eco-6
+     - trial forms of the 109a105 ECO stage on the signoff-12 database (scratch copy)
+     - hold ECO, whole-design route
+     - +5.9 (func SS, mode constraints)
+     - 0
+     - -6.3 (shift FF, mode constraints)
+     - -
+     - 0 router violations
+     - -
+     - :doc:`closure_classes`
+   * - ir-1
+     - 3a60c0e with the M9 offset at 0.42 µm
+     - floorplan and its IR estimate
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`closure_classes`
