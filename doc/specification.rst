@@ -939,6 +939,16 @@ estimates it at 50 to 60 mW at TT, of which the macros take 17.3 mW (1.5 mW for
 each 64x64 and 128x64 macro read and written every cycle, 0.8 mW for the
 32x46). On the 18,200 µm² of the L that is 2.7 to 3.3 W/mm².
 
+The sign-off power and IR run counts each macro at its specified power or
+above. The sign-off command adds a macro's configured power, which must be
+above zero, to what its Liberty view gives in the workload. The fakeregfile
+views give 3.592 mW for each 64x64 macro, 0.157 mW for each 128x64 and
+0.137 mW for the 32x46 (run signoff-12, mean per instance at TT). The
+configuration therefore adds 1.343 mW to each 128x64 and 0.663 mW to the
+32x46, and nothing to the 64x64 line-buffer macros, which count 3.592 mW
+each, 2.4 times their specified power. Up to run signoff-12 the specified power
+was added in full, which counted the macros at 50.1 mW against 17.3.
+
 The IR-drop limit is 3% of each rail at 1.25 times the workload's power. Static
 drop is linear in the current, so the limit at the workload's power is 2.4%.
 The grid is designed for 2.0% at 60 mW, which leaves 0.4 points for the error of

@@ -33,17 +33,17 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 name = "fakeregfile_32x46"
 model = ["tb/models/fakeregfile_32x46.sv"]
 
-# functional power over the workload's steady window, with each macro at its specified power
+# functional power over the workload's steady window, with each macro at its specified power or above
 # (feed points in signoff/zambezi_pct.power.toml)
-# macro_mw is added to an instance's Liberty power. in this workload the views give 3.592 mW for each
-# fakeregfile_64x64, 0.157 mW for each fakeregfile_128x64 and 0.137 mW for the fakeregfile_32x46 (run
-# signoff-12, mean per instance at TT), so each entry is the specified 1.5, 1.5 and 0.8 mW less that
+# macro_mw is added to an instance's Liberty power and must be above zero. in this workload the views give
+# 3.592 mW for each fakeregfile_64x64, 0.157 mW for each fakeregfile_128x64 and 0.137 mW for the
+# fakeregfile_32x46 (run signoff-12, mean per instance at TT). the 128x64 and 32x46 entries are the specified
+# 1.5 and 0.8 mW less that; the 64x64 has none and counts its view's power, above the specified 1.5 mW
 [power]
 mode = "func"
 workload = "test=workload,seed=1"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
-macro_mw.fakeregfile_64x64 = -2.092
 macro_mw.fakeregfile_128x64 = 1.343
 macro_mw.fakeregfile_32x46 = 0.663
 
