@@ -11,6 +11,9 @@ OWNCHECK_NETLIST ?= $(FLOW_DIR)/6_final.v
 OWNCHECK_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 OWNCHECK_BUMPS ?= $(FLOW_DIR)/bumps.csv
 OWNCHECK_CLOCKS ?= propagated
+# the sign-off command's instance power of the functional workload, and the macros' specified power in mW
+OWNCHECK_POWER_REPORT ?= build/signoff/zambezi_pct/power/instances.tsv
+OWNCHECK_MACRO_MW ?= fakeregfile_64x64=1.5,fakeregfile_128x64=1.5,fakeregfile_32x46=0.8
 
 OWNCHECK_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -25,7 +28,8 @@ define ownchecks_misses
 grep '^zambezi_pct:' $(2) || echo "zambezi_pct:$(1) $(3) did not finish: $$(grep -m 1 -i -e '^error' -e '^\[error' $(2) || echo status $$status) (log $(2))"
 endef
 
-.PHONY: ownchecks shift-arrivals clock-report clock-report-negative vt-mix hold-buffers scan-shift-sim shift-ir hold-classes
+.PHONY: ownchecks shift-arrivals clock-report clock-report-negative vt-mix hold-buffers scan-shift-sim shift-ir hold-classes \
+    func-ir func-ir-negative
 
 ownchecks:
 	@status=0; for check in shift-arrivals clock-report vt-mix hold-buffers scan-shift-sim shift-ir; do \
@@ -93,6 +97,24 @@ shift-ir:
 	    > $(OWNCHECK_DIR)/shift_ir.log 2>&1 || status=$$?; \
 	[ ! -f $(OWNCHECK_DIR)/shift_ir.txt ] || cat $(OWNCHECK_DIR)/shift_ir.txt; \
 	[ $$status -eq 0 ] || { $(call ownchecks_misses,shift_ir,$(OWNCHECK_DIR)/shift_ir.log,the analysis); exit 1; }
+
+# the functional drop with each macro at its specified power, which the sign-off command cannot set below
+# the power that a macro's view gives; it reads the sign-off run's instance power
+func-ir:
+	@mkdir -p $(OWNCHECK_DIR)
+	@rm -f $(OWNCHECK_DIR)/func_ir.txt
+	@status=0; $(OWNCHECK_ENV) OWNCHECK_CORNER=TT OWNCHECK_POWER_REPORT=$(OWNCHECK_POWER_REPORT) \
+	    OWNCHECK_MACRO_MW="$(OWNCHECK_MACRO_MW)" $(OWNCHECK_OPENROAD) scripts/func_ir.tcl \
+	    > $(OWNCHECK_DIR)/func_ir.log 2>&1 || status=$$?; \
+	[ ! -f $(OWNCHECK_DIR)/func_ir.txt ] || cat $(OWNCHECK_DIR)/func_ir.txt; \
+	[ $$status -eq 0 ] || { $(call ownchecks_misses,func_ir,$(OWNCHECK_DIR)/func_ir.log,the analysis); exit 1; }
+
+# the same on a power report with an unreadable line, which must fail
+func-ir-negative:
+	@if $(MAKE) --no-print-directory func-ir OWNCHECK_DIR=$(OWNCHECK_DIR)/func_ir_negative \
+	        OWNCHECK_POWER_REPORT=tests/cases/func_ir_bad_power.tsv; then \
+	    echo "func ir negative: the check passed a bad power report"; exit 1; \
+	else echo "func ir negative: the check failed as it must"; fi
 
 # a netlist of a database, for runs ahead of the final one (make scan-shift-sim OWNCHECK_NETLIST=build/ownchecks/3_place.v)
 $(OWNCHECK_DIR)/%.v: $(FLOW_DIR)/%.odb
