@@ -168,7 +168,10 @@ Power).
      - own shift IR check of signoff-12
 
 The functional figure is the mean over the workload's window, and the shift
-figure a vectorless estimate. The current is the power over the 0.7 V supply
+figure a vectorless estimate. The functional figure counts the line-buffer
+macros twice over, at their Liberty views' 3.592 mW each plus the specified
+1.5 mW, as the sign-off configuration of that run did; with every macro at its
+specified power the workload draws about 38 mW (run signoff-14). The current is the power over the 0.7 V supply
 that the sign-off IR analysis takes. The functional figure rests on the
 macros' typical-only view and their specified power, so it is an estimate. The
 corner of either power figure, the peak current and the share of each bump are
@@ -640,7 +643,9 @@ Open items
 ----------
 
 The design is not signed off. The items below are those that the sign-off
-configuration lists as pending after run signoff-12, with its figures. Setup,
+configuration lists as pending after run signoff-12, with its figures. A later
+layout, judged in run signoff-14 and not released, meets hold in every mode and
+corner and the clock slew; the README gives its figures. Setup,
 the supply grid, LVS, DRC, slew, the ``core_clk`` port skew, the shift drop,
 the macro clock lead (at least -110 ps at FF, worst -71.7 ps) and the scan
 chains pass.

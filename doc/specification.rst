@@ -998,8 +998,7 @@ Budgets measured by the project
 
 The sign-off command does not measure the following figures, and the
 project's scripts and reports give them. The figures are those of run
-signoff-12 (commit 05c5676, release 1.0); the macro clock lead is that of
-``make clock-report`` at commit 6d9d5f7 on the same layout.
+signoff-14 (the layout of run signoff-13, commit c27c741).
 
 .. list-table::
    :header-rows: 1
@@ -1010,29 +1009,34 @@ signoff-12 (commit 05c5676, release 1.0); the macro clock lead is that of
      - Measured
    * - Utilization of the L (cells, taps and macros)
      - 52% at the floorplan, at most 56% final
-     - 51.7% at the floorplan, 58.1% final
+     - 51.7% at the floorplan, 58.9% final
    * - Cell area by region before the clock tree
      - 60% of the region less its macros
      - not measured by a script
    * - Shift-group arrivals at SS and FF with OCV
      - Order of the groups kept, gaps of 200 ps or more, span of 900 ps or
        less, tree spread within 50 ps
-     - order kept; gaps 161.0 ps, span 961.1 ps, spread 156.6 ps at SS
+     - order kept; gaps 160.1 ps, span 965.0 ps, spread 161.4 ps at SS
    * - Chain lengths
      - 16 chains within 2% of the mean
      - 532 to 533
    * - Hold-buffer area
      - under 8% of the cell area
-     - 3.39%
+     - 5.09%
    * - SLVT share
      - 28% of the cells or less
-     - 7.5%
+     - 7.2%
    * - Clock skew, insertion delay and macro clock lead
      - lead of -110 ps or more at FF
-     - lead -71.7 ps at worst
+     - lead -76.2 ps at worst
    * - Static IR drop of the shift workload
      - 2.4% of each rail
      - 0.32% and 0.38% (OpenROAD's grid analysis, macros at 0.1 mW)
+   * - Static IR drop of the functional workload with each macro at its
+       specified power
+     - 2.4% of each rail
+     - 1.43% and 1.79% (OpenROAD's grid analysis on the sign-off run's
+       instance power, estimate)
    * - Scan shift simulation on the final netlist
      - all chains shift their patterns through
      - 16 of 16 chains pass

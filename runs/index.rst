@@ -492,3 +492,23 @@ without taps and macros. A dash means the stage did not produce the figure.
      - -
      - -
      - :doc:`closure_classes`
+   * - signoff-13
+     - c27c741, clean checkout, stages to detailed route from signoff-12
+     - sign-off after the hold ECO; power and IR stopped on the configuration
+     - +3.3
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 7,127.6
+     - :doc:`closure_classes`
+   * - signoff-14
+     - 8a5008e in the signoff-13 clone, every flow stage up to date
+     - sign-off of the signoff-13 layout
+     - +3.3
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 7,127.6
+     - :doc:`closure_classes`
