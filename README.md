@@ -47,8 +47,8 @@ are unchanged), so that placement, the tree, global and detailed route are
 those of commit 05c5676 and the hold ECO and everything after it ran at
 c27c741. The commits after c27c741 change the sign-off configuration's macro
 power, `signoff/pending`, an own check and documents, none of them an input of
-the layout. The sign-off command said SIGNOFF OPEN: 26 checks passed, and only the VSS
-drop failed, on its pending row. Of the own checks, the shift arrivals and the
+the layout. The sign-off command said SIGNOFF OPEN: 26 checks passed, and
+only the VSS drop failed, on its pending row. Of the own checks, the shift arrivals and the
 utilization of the L fail on their pending rows. The run records are in `runs/`.
 
 | Target | Limit | Measured | Run |
@@ -108,7 +108,7 @@ RTL freeze is declared at commit 5a7e441. Later RTL changes need a reason from
 a report, a review finding or a failing test. None of the misses below calls
 for one: each is a matter of the flow, the floorplan or the sign-off tool.
 
-Open, each listed in `signoff/pending` with its figure:
+Open (the first three are listed in `signoff/pending` with their figures):
 
 - The sign-off command's VSS drop, 2.65% in the south-east under the line
   buffer. Its pending row starts with `tool:`: the command adds a macro's
@@ -125,9 +125,9 @@ Open, each listed in `signoff/pending` with its figure:
   delay cells.
 - The ECO routes the whole design again in its first round, since a route of
   its changed nets alone stopped on a pin without an access point
-  (DRT-1231, run eco-6). That route moved setup at SS by up to -19.5 ps on
-  untouched endpoints, which is why the worst setup fell from +11.7 to
-  +3.3 ps.
+  (DRT-1231, run eco-6). In run eco-6 that route moved setup at SS by as much
+  as -19.5 ps on endpoints it did not touch. In signoff-13 the worst setup
+  fell from +11.7 to +3.3 ps; that loss was not traced path by path.
 - The bench catches every mutant of the sign-off draw and 29 of 30 and 20 of
   20 of a second draw (seed 2, run mutants-2). The one survivor,
   `u_consumer_log.rd_done` stuck at 1, brings forward the completion of a
