@@ -18,11 +18,16 @@ ECO_SHIFT_HOLD_MARGIN_PS ?= 5.5 2.5
 ECO_SETUP_MARGIN_PS ?= 10
 ECO_CLOCK_SLEW_PS ?= 58
 ECO_CLOCK_BUFFER ?= BUFx4f_ASAP7_75t_SL
+# signal pins over this slew at the slow corner get a buffer (the limit is 320 ps). run signoff-18 met two nets
+# over the limit that were already there on the routed design ahead of the eco, at 413 and 377 ps, and its eco
+# read the worst of them 2.4 ps above sign-off
+ECO_SLEW_PS ?= 300
+ECO_SLEW_BUFFER ?= BUFx4f_ASAP7_75t_L
 BACKEND_ENV = $(FLOW_ENV) FLOW_THREADS=$(BACKEND_THREADS) FLOW_GRT_SETUP_MARGIN_PS=$(GRT_SETUP_MARGIN_PS) \
     FLOW_GRT_HOLD_MARGIN_PS=$(GRT_HOLD_MARGIN_PS) FLOW_GRT_HOLD_BUFFER_PCT=$(GRT_HOLD_BUFFER_PCT) FLOW_GRT_BUFFER_PCT=$(GRT_BUFFER_PCT) \
     FLOW_ECO_HOLD_MARGIN_PS="$(ECO_HOLD_MARGIN_PS)" FLOW_ECO_SHIFT_HOLD_MARGIN_PS="$(ECO_SHIFT_HOLD_MARGIN_PS)" \
     FLOW_ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) FLOW_ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) \
-    FLOW_ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER)
+    FLOW_ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) FLOW_ECO_SLEW_PS=$(ECO_SLEW_PS) FLOW_ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER)
 BACKEND_OPENROAD = $(FLOW_OPENROAD) -no_init -no_splash -exit -threads $(BACKEND_THREADS)
 BACKEND_SETUP := flow/backend_setup.tcl $(FLOW_CELL_LIBS) $(FLOW_MACRO_LIBS)
 BACKEND_MODES := func shift capture
@@ -79,11 +84,12 @@ route: route-global
 
 eco: route
 	@$(FLOW_STAMP) --stage eco --stamp $(FLOW_DIR)/5_3_eco.stamp --log $(FLOW_DIR)/logs/5_3_eco.log \
-	    --inputs $(FLOW_DIR)/5_route.odb $(BACKEND_SETUP) flow/eco.sh flow/eco_extract.tcl flow/eco_slack.tcl \
+	    --inputs $(FLOW_DIR)/5_route.odb $(BACKEND_SETUP) flow/eco.sh flow/eco_extract.tcl flow/eco_slack.tcl flow/shift_sdc.tcl \
 	        flow/eco.tcl $(foreach mode,$(BACKEND_MODES),constraints/$(mode).sdc) \
 	    --settings THREADS=$(BACKEND_THREADS) ROUNDS=$(ECO_ROUNDS) HOLD_MARGIN="$(ECO_HOLD_MARGIN_PS)" \
 	        SHIFT_HOLD_MARGIN="$(ECO_SHIFT_HOLD_MARGIN_PS)" SETUP_MARGIN=$(ECO_SETUP_MARGIN_PS) \
 	        CLOCK_SLEW=$(ECO_CLOCK_SLEW_PS) CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) \
+	        SLEW=$(ECO_SLEW_PS) SLEW_BUFFER=$(ECO_SLEW_BUFFER) \
 	    --outputs $(FLOW_DIR)/5_3_eco.odb \
 	    -- $(BACKEND_ENV) sh flow/eco.sh $(ECO_ROUNDS)
 	@cat $(FLOW_DIR)/reports/eco.txt
@@ -103,7 +109,7 @@ finish-views: eco
 backend-reports: finish-views
 	@$(FLOW_STAMP) --stage reports --stamp $(FLOW_DIR)/6_reports.stamp --log $(FLOW_DIR)/logs/6_reports.log \
 	    --inputs $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef $(BACKEND_SETUP) flow/clock_measure.tcl \
-	        flow/report_timing.tcl $(foreach mode,$(BACKEND_MODES),constraints/$(mode).sdc) \
+	        flow/report_timing.tcl flow/shift_sdc.tcl $(foreach mode,$(BACKEND_MODES),constraints/$(mode).sdc) \
 	    --settings MODES="$(BACKEND_MODES)" CORNERS="$(BACKEND_CORNERS)" \
 	    --outputs $(foreach mode,$(BACKEND_MODES),$(foreach corner,$(BACKEND_CORNERS) tt,$(FLOW_DIR)/reports/timing_$(mode)_$(corner).txt)) \
 	    -- sh -c 'for mode in $(BACKEND_MODES); do for corner in $(BACKEND_CORNERS) tt; do \

@@ -23,6 +23,7 @@ if {$round == 1} {
 # slack is the worst over every mode and corner
 set need {}
 set slow_clock_pins {}
+set slow_pins {}
 set setup {}
 set early {}
 set late {}
@@ -60,6 +61,10 @@ foreach path $::env(ECO_SLACKS) {
             {^clock_slew (\S+) ([0-9.]+)$} {
                 lassign $fields -> pin slew
                 dict set slow_clock_pins $pin $slew
+            }
+            {^slew (\S+) ([0-9.]+)$} {
+                lassign $fields -> pin slew
+                dict set slow_pins $pin $slew
             }
             default {
                 error "cannot read '$line' in $path"
@@ -154,7 +159,16 @@ dict for {name slew} $slow_clock_pins {
     dict lappend slew_nets $net $name
     backend_report $report [format "eco round %d: clock pin %s at %.1f ps on %s" $round $name $slew $net]
 }
-if {[dict size $plan] == 0 && [dict size $slew_nets] == 0} {
+# signal pins near the slew limit
+# the pins of a net that are over sit at the far end of its longest wires; a buffer halfway between the driver and
+# their centre drives them, which halves the wire behind each stage
+set signal_nets {}
+dict for {name slew} $slow_pins {
+    set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+    dict lappend signal_nets $net $name
+    backend_report $report [format "eco round %d: signal pin %s at %.1f ps on %s" $round $name $slew $net]
+}
+if {[dict size $plan] == 0 && [dict size $slew_nets] == 0 && [dict size $signal_nets] == 0} {
     write_db $::env(ECO_OUT_DB)
     exit
 }
@@ -165,6 +179,27 @@ remove_fillers
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 set nets {}
+
+# slew buffers go in first, so that a delay chain for the same pin goes between the buffer and the pin
+set slew_count 0
+dict for {name pins} $signal_nets {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found pin_x pin_y
+        set x [expr {$x + [ord::dbu_to_microns $pin_x] / [llength $pins]}]
+        set y [expr {$y + [ord::dbu_to_microns $pin_y] / [llength $pins]}]
+    }
+    set driver [sta::sta_to_db_pin [get_pins -of_objects [get_nets $name] -filter "direction == output"]]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set x [expr {($x + [ord::dbu_to_microns $driver_x]) / 2}]
+    set y [expr {($y + [ord::dbu_to_microns $driver_y]) / 2}]
+    lappend nets [sta::sta_to_db_net [get_nets $name]]
+    insert_buffer -buffer_cell $::env(FLOW_ECO_SLEW_BUFFER) -net $name -load_pins [get_pins $pins] \
+        -buffer_name eco_slew_${round}_$slew_count -net_name eco_slew_net_${round}_$slew_count -location [list $x $y]
+    lappend nets [sta::sta_to_db_net [get_nets -of_objects [get_pins [lindex $pins 0]]]]
+    incr slew_count
+}
 set count 0
 dict for {name chain} $plan {
     set pin [get_pins $name]
@@ -202,13 +237,14 @@ dict for {name pins} $slew_nets {
     incr index
 }
 set nets [lsort -unique $nets]
-backend_report $report "eco round $round: $count chains, $index clock buffers, [llength $nets] nets changed"
+backend_report $report "eco round $round: $count chains, $index clock buffers, $slew_count slew buffers, [llength $nets] nets changed"
 
 # legalization of the new cells only
 # every other cell is locked around the placer, so no routed cell moves
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match hold_mend_eco_* [$inst getName]] && ![string match eco_clock_* [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match hold_mend_eco_* [$inst getName]] && \
+            ![string match eco_clock_* [$inst getName]] && ![string match eco_slew_* [$inst getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }

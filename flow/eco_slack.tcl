@@ -7,14 +7,12 @@ read_physical_views
 read_db $::env(ECO_DB)
 read_spef $::env(ECO_SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-
-# shift clocks through the clock gates as in the reports of the final layout
+# shift is read with the scan_en case at the scan flops and the group muxes (flow/shift_sdc.tcl)
+source [file join [file dirname [info script]] shift_sdc.tcl]
 if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SE"]
-    set_case_analysis 0 [get_pins -of_objects [get_cells {u_clock_mux_*.u_clock_select}] -filter "name == A2"]
-    set_case_analysis 1 [get_pins -of_objects [get_cells {u_clock_mux_*.u_clock_select}] -filter "name == B2"]
+    read_shift_sdc constraints/shift.sdc
+} else {
+    read_sdc constraints/$mode.sdc
 }
 
 # endpoint slacks
@@ -41,6 +39,22 @@ if {$corner eq "tt"} {
         if {$slew > $::env(FLOW_ECO_CLOCK_SLEW_PS)} {
             puts $file [format "clock_slew %s %.2f" [get_full_name $pin] $slew]
         }
+    }
+}
+
+# signal pins near the slew limit, which is the same in every mode and binds at the slow corner
+# clock pins have their own limit above, and constant nets from tie cells are not timed by sign-off
+if {$corner eq "ss" && $mode eq "func"} {
+    foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "INF" || $slew <= $::env(FLOW_ECO_SLEW_PS) || [get_property $pin is_clock]} {
+            continue
+        }
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {$driver eq "" || [string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            continue
+        }
+        puts $file [format "slew %s %.2f" [get_full_name $pin] $slew]
     }
 }
 

@@ -8,15 +8,12 @@ read_physical_views
 read_db $flow_dir/6_final.odb
 read_spef $flow_dir/6_final.spef
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-
-# with SE held at 1 OpenSTA passes no rising edge through the clock gates, so their flops would lose their
-# clocks in shift. scan_en is freed at the port and held at the scan flops and the group muxes instead
+# shift is read with the scan_en case at the scan flops and the group muxes (flow/shift_sdc.tcl)
+source [file join [file dirname [info script]] shift_sdc.tcl]
 if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SE"]
-    set_case_analysis 0 [get_pins -of_objects [get_cells {u_clock_mux_*.u_clock_select}] -filter "name == A2"]
-    set_case_analysis 1 [get_pins -of_objects [get_cells {u_clock_mux_*.u_clock_select}] -filter "name == B2"]
+    read_shift_sdc constraints/shift.sdc
+} else {
+    read_sdc constraints/$mode.sdc
 }
 set name timing_${mode}_$corner.txt
 begin_report $name
