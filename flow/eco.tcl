@@ -24,6 +24,7 @@ if {$round == 1} {
 set need {}
 set slow_clock_pins {}
 set slow_pins {}
+set pin_kind {}
 set setup {}
 set early {}
 set late {}
@@ -62,9 +63,10 @@ foreach path $::env(ECO_SLACKS) {
                 lassign $fields -> pin slew
                 dict set slow_clock_pins $pin $slew
             }
-            {^slew (\S+) ([0-9.]+)$} {
-                lassign $fields -> pin slew
+            {^slew (\S+) ([0-9.]+) (clock|signal)$} {
+                lassign $fields -> pin slew kind
                 dict set slow_pins $pin $slew
+                dict set pin_kind $pin $kind
             }
             default {
                 error "cannot read '$line' in $path"
@@ -159,9 +161,10 @@ dict for {name slew} $slow_clock_pins {
     dict lappend slew_nets $net $name
     backend_report $report [format "eco round %d: clock pin %s at %.1f ps on %s" $round $name $slew $net]
 }
-# signal pins near the slew limit
+# pins near the slew limit
 # the pins of a net that are over sit at the far end of its longest wires; a buffer halfway between the driver and
-# their centre drives them, which halves the wire behind each stage
+# their centre drives them, which halves the wire behind each stage. on a net from an input port the buffer
+# stands at the port, whose outside driver is weak, and on a clock net it is the clock buffer
 set signal_nets {}
 dict for {name slew} $slow_pins {
     set net [get_full_name [get_nets -of_objects [get_pins $name]]]
@@ -190,12 +193,22 @@ dict for {name pins} $signal_nets {
         set x [expr {$x + [ord::dbu_to_microns $pin_x] / [llength $pins]}]
         set y [expr {$y + [ord::dbu_to_microns $pin_y] / [llength $pins]}]
     }
-    set driver [sta::sta_to_db_pin [get_pins -of_objects [get_nets $name] -filter "direction == output"]]
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set x [expr {($x + [ord::dbu_to_microns $driver_x]) / 2}]
-    set y [expr {($y + [ord::dbu_to_microns $driver_y]) / 2}]
+    set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
+    if {$driver ne ""} {
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+        set x [expr {($x + [ord::dbu_to_microns $driver_x]) / 2}]
+        set y [expr {($y + [ord::dbu_to_microns $driver_y]) / 2}]
+    } else {
+        set box [[lindex [[$block findBTerm [get_full_name [get_ports -of_objects [get_nets $name]]]] getBPins] 0] getBBox]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set cell $::env(FLOW_ECO_SLEW_BUFFER)
+    if {[dict get $pin_kind [lindex $pins 0]] eq "clock"} {
+        set cell $::env(FLOW_ECO_CLOCK_BUFFER)
+    }
     lappend nets [sta::sta_to_db_net [get_nets $name]]
-    insert_buffer -buffer_cell $::env(FLOW_ECO_SLEW_BUFFER) -net $name -load_pins [get_pins $pins] \
+    insert_buffer -buffer_cell $cell -net $name -load_pins [get_pins $pins] \
         -buffer_name eco_slew_${round}_$slew_count -net_name eco_slew_net_${round}_$slew_count -location [list $x $y]
     lappend nets [sta::sta_to_db_net [get_nets -of_objects [get_pins [lindex $pins 0]]]]
     incr slew_count

@@ -42,19 +42,26 @@ if {$corner eq "tt"} {
     }
 }
 
-# signal pins near the slew limit, which is the same in every mode and binds at the slow corner
-# clock pins have their own limit above, and constant nets from tie cells are not timed by sign-off
+# pins near the slew limit, which is the same in every mode and binds at the slow corner
+# register clock pins have their own limit above, and constant nets from tie cells are not timed by sign-off.
+# clock pins ahead of the registers count here: run signoff-19 met the fabric mux's ahb_hclk input at 359 ps
+# at the end of 223 um of wire from its port
 if {$corner eq "ss" && $mode eq "func"} {
     foreach pin [get_pins -hierarchical * -filter "direction == input"] {
         set slew [get_property $pin slew_max]
-        if {$slew eq "INF" || $slew <= $::env(FLOW_ECO_SLEW_PS) || [get_property $pin is_clock]} {
+        if {$slew eq "INF" || $slew <= $::env(FLOW_ECO_SLEW_PS)} {
             continue
         }
-        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        if {$driver eq "" || [string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        set net [get_nets -of_objects $pin]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {$driver eq "" && [get_ports -quiet -of_objects $net] eq ""} {
             continue
         }
-        puts $file [format "slew %s %.2f" [get_full_name $pin] $slew]
+        if {$driver ne "" && [string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            continue
+        }
+        puts $file [format "slew %s %.2f %s" [get_full_name $pin] $slew \
+            [expr {[llength [get_property $pin clocks]] > 0 ? "clock" : "signal"}]]
     }
 }
 
