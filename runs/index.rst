@@ -602,3 +602,23 @@ without taps and macros. A dash means the stage did not produce the figure.
      - -
      - 6,863.1 after the tree repair
      - :doc:`closure_classes`
+   * - signoff-19
+     - 7151713 to detailed route (grt-19), abcd2a4 from the hold ECO on
+     - sign-off; SIGNOFF FAIL on slew at one clock pin and pending rows that now pass
+     - +17.0
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 7,038.2
+     - :doc:`closure_classes`
+   * - grt-20
+     - tree of grt-19, first global route only, clock nets on M4 to M7 and on M5 to M7, 4 threads
+     - first global route
+     - -
+     - -
+     - -
+     - 3 and 0
+     - -
+     - -
+     - :doc:`closure_classes`
