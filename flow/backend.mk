@@ -11,8 +11,10 @@ GRT_BUFFER_PCT ?= 0.5
 # the hold eco on the routed design: hold margins in ps by round, the setup it must leave, and the clock pin
 # slew at the typical corner above which a leaf's far pins get a buffer of their own (the limit is 60 ps).
 # sign-off read the worst shift hold 2.1 ps worse than the eco's own timing, the other modes within 0.1 ps
-# (run signoff-12), hence the wider shift margin
-ECO_ROUNDS ?= 2
+# (run signoff-12), hence the wider shift margin. a third round stands behind the second: in run signoff-20 the
+# second round put a buffer on u_ahb_regs.req_wdata[30]/D for its rising edge, read at -0.3 ps, and the falling
+# edge, whose hold time at the sharper slew behind the new buffer was 8.3 ps against -5.5, then missed by 5.1 ps
+ECO_ROUNDS ?= 3
 ECO_HOLD_MARGIN_PS ?= 4 1
 ECO_SHIFT_HOLD_MARGIN_PS ?= 5.5 2.5
 ECO_SETUP_MARGIN_PS ?= 10

@@ -40,13 +40,15 @@ foreach path $::env(ECO_SLACKS) {
     }
     foreach line $lines {
         switch -regexp -matchvar fields -- $line {
-            {^endpoint (\S+) (-?[0-9.]+) (-?[0-9.]+)$} {
+            {^endpoint (\S+) (-?[0-9.]+|inf) (-?[0-9.]+|inf)$} {
                 lassign $fields -> pin hold_slack setup_slack
-                set delay [expr {[dict get $hold_margins $mode] - $hold_slack}]
-                if {$delay > 0 && (![dict exists $need $pin $corner] || $delay > [dict get $need $pin $corner])} {
-                    dict set need $pin $corner $delay
+                if {$hold_slack ne "inf"} {
+                    set delay [expr {[dict get $hold_margins $mode] - $hold_slack}]
+                    if {$delay > 0 && (![dict exists $need $pin $corner] || $delay > [dict get $need $pin $corner])} {
+                        dict set need $pin $corner $delay
+                    }
                 }
-                if {![dict exists $setup $pin] || $setup_slack < [dict get $setup $pin]} {
+                if {$setup_slack ne "inf" && (![dict exists $setup $pin] || $setup_slack < [dict get $setup $pin])} {
                     dict set setup $pin $setup_slack
                 }
             }
@@ -116,7 +118,10 @@ dict for {pin delays} $need {
         lappend left "$pin port"
         continue
     }
-    set room [expr {[dict get $setup $pin] - $setup_margin}]
+    set room 1e9
+    if {[dict exists $setup $pin]} {
+        set room [expr {[dict get $setup $pin] - $setup_margin}]
+    }
     set found {}
     foreach chain $chains {
         set cost 0.0

@@ -16,16 +16,26 @@ if {$mode eq "shift"} {
 }
 
 # endpoint slacks
-# every endpoint with its worst hold and setup slack in ps; an endpoint without a path has no line
+# every endpoint with its worst hold and setup slack in ps, inf where the mode leaves that check out. a setup
+# slack counts even where the mode has no hold check: func times scan_in[0] to u_ahb_regs.req_addr[2]/SI only
+# in setup (a crossing into ahb_hclk under a max delay), and with the endpoint left out there the eco took its
+# setup room from shift, put a 250 ps chain in front of it for shift hold, and sign-off read -19.1 ps of
+# setup at ss (run signoff-20)
+proc slack_ps {value} {
+    if {$value eq "INF" || abs($value) > 1e6} {
+        return inf
+    }
+    return [format %.2f $value]
+}
 set file [open $::env(ECO_OUT) w]
 set endpoints 0
 foreach pin [sta::endpoints] {
-    set hold [get_property $pin slack_min]
-    set setup [get_property $pin slack_max]
-    if {$hold eq "INF" || $setup eq "INF" || abs($hold) > 1e6 || abs($setup) > 1e6} {
+    set hold [slack_ps [get_property $pin slack_min]]
+    set setup [slack_ps [get_property $pin slack_max]]
+    if {$hold eq "inf" && $setup eq "inf"} {
         continue
     }
-    puts $file [format "endpoint %s %.2f %.2f" [get_full_name $pin] $hold $setup]
+    puts $file "endpoint [get_full_name $pin] $hold $setup"
     incr endpoints
 }
 
