@@ -241,55 +241,6 @@ foreach inst [$block getInsts] {
 }
 backend_report cts.txt "small gated trees rebuilt with one buffer: $small_trees"
 
-# far clock gates
-# the builder clustered the event gate of u_merge with a delay buffer 55 um east of it under one leaf buffer,
-# which it placed between the two: the gate's clock ran 56 um out to that buffer and 47 um back, over 150 and
-# 122 um of routed wire, and the event registers clocked 67 to 71 ps after group 3's mean at ss on the routed
-# design of run signoff-18 (54 to 58 ps on global route parasitics). it is the only gate more than 30 um from its
-# driver. such a gate is hung on the first driver up its branch, at most two levels up, that stands within 10 um
-# of it; its registers then read early, and the early leaves below give them their delay in buffers beside them
-proc pin_distance {a b} {
-    lassign [$a getAvgXY] found ax ay
-    if {!$found} {
-        lassign [[$a getInst] getLocation] ax ay
-    }
-    lassign [$b getAvgXY] found bx by
-    if {!$found} {
-        lassign [[$b getInst] getLocation] bx by
-    }
-    return [ord::dbu_to_microns [expr {abs($ax - $bx) + abs($ay - $by)}]]
-}
-set far_gates 0
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set clock_pin [$inst findITerm CLK]
-    set net [$clock_pin getNet]
-    if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL" || [pin_distance $driver $clock_pin] <= 30} {
-        continue
-    }
-    set upper [$driver getInst]
-    for {set level 0} {$level < 2} {incr level} {
-        set input [$upper findITerm A]
-        if {![string match BUF* [[$upper getMaster] getName]] || $input eq "NULL" || [$input getNet] eq "NULL" ||
-                [set upper_driver [[$input getNet] getFirstOutput]] eq "NULL"} {
-            break
-        }
-        if {[pin_distance $upper_driver $clock_pin] <= 10} {
-            backend_report cts.txt [format "far clock gate %s: %.1f um from %s, hung on %s at %.1f um" \
-                [$inst getName] [pin_distance $driver $clock_pin] [[$driver getInst] getName] \
-                [[$upper_driver getInst] getName] [pin_distance $upper_driver $clock_pin]]
-            $clock_pin disconnect
-            $clock_pin connect [$input getNet]
-            incr far_gates
-            break
-        }
-        set upper [$upper_driver getInst]
-    }
-}
-backend_report cts.txt "far clock gates hung higher: $far_gates"
-
 repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
