@@ -646,10 +646,11 @@ Open items
 The design is not signed off. The items below are those that the sign-off
 configuration lists as pending after run signoff-12, with its figures. Later
 layouts are not released: that of run signoff-14 meets hold in every mode and
-corner and the clock slew, and that of run signoff-18 meets the sign-off drop
-with a new supply grid (M9 at an offset of 0.42 µm, macro M6 at 5.4 µm) and
-misses the macro clock lead, one shift hold path, slew on two nets and the
-``scan_clk3`` port buffer; the README gives its figures. A release from a
+corner and the clock slew, that of run signoff-18 meets the sign-off drop
+with a new supply grid (M9 at an offset of 0.42 µm, macro M6 at 5.4 µm), and
+that of run signoff-19 also meets hold in every mode, the port buffers and the
+macro clock lead (-49.8 ps at worst) and misses slew on the fabric mux's
+``ahb_hclk`` input (359 ps at SS); the README gives its figures. A release from a
 later layout changes the bump feed points of the supply pins, since the M9
 straps moved. Setup,
 the supply grid, LVS, DRC, slew, the ``core_clk`` port skew, the shift drop,

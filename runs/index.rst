@@ -622,3 +622,13 @@ without taps and macros. A dash means the stage did not produce the figure.
      - -
      - -
      - :doc:`closure_classes`
+   * - signoff-20
+     - 734fa9c to detailed route (placement of grt-19), 2da5a7a from the hold ECO on
+     - sign-off; SIGNOFF FAIL on one setup and one shift hold endpoint, both from the ECO
+     - -19.1
+     - -19.1
+     - -5.1
+     - 0
+     - 0
+     - -
+     - :doc:`closure_classes`
