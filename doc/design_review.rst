@@ -158,7 +158,7 @@ Review of the plan
        correction and merge are placed north of the notch corner on the way.
        The lead is built to at least 60 ps at FF.
      - Placed timing report
-     - macro clock lead at FF 70.1 ps or more after the tree (run cts-5), 32.2 ps at worst on the routed design (route-2, commit 3a7c33a). The lead string went with trial cts-8, and the specification (Floorplan section) now bounds the lead at -110 ps at FF, so that each macro input needs at most two delay cells for its hold: -71.7 ps at worst (run signoff-12), -76.2 ps after the hold ECO (run signoff-14), clock report passes; -118.3 ps on ``u_line_buffer.g_macro[1]`` ``wclk`` once the shorter trees took the balance buffers away (run signoff-18), clock report fails; with the line buffer's far pin buffers moved to their channel mouths in the tree stage (commit aee3faf) the worst lead is -49.8 ps on ``u_line_buffer.g_macro[0]`` ``wclk`` and the clock report passes (run signoff-19)
+     - macro clock lead at FF 70.1 ps or more after the tree (run cts-5), 32.2 ps at worst on the routed design (route-2, commit 3a7c33a). The lead string went with trial cts-8, and the specification (Floorplan section) now bounds the lead at -110 ps at FF, so that each macro input needs at most two delay cells for its hold: -71.7 ps at worst (run signoff-12), -76.2 ps after the hold ECO (run signoff-14), clock report passes; -118.3 ps on ``u_line_buffer.g_macro[1]`` ``wclk`` once the shorter trees took the balance buffers away (run signoff-18), clock report fails; with the line buffer's far pin buffers moved to their channel mouths in the tree stage (commit aee3faf) the worst lead is -49.8 ps on ``u_line_buffer.g_macro[0]`` ``wclk`` and the clock report passes (run signoff-19), -49.5 ps in the signed-off run signoff-21
 
 Second review
 -------------

@@ -11,8 +11,10 @@ budgets and margins are derived in *Zambezi-PCT specification*.
 
 These notes describe release 1.0, the layout of run signoff-12 (commit
 05c5676), and its figures are those of that run unless a section names
-another. The views were written from that layout by ``make views``. The block
-is not signed off, and its open items are listed at the end.
+another. The views were written from that layout by ``make views``. Release
+1.0 is not signed off, and its open items are listed at the end. The later
+layout of run signoff-21 is signed off but not released, and no views have
+been written from it.
 
 Outline
 -------
@@ -643,14 +645,14 @@ The views have these limits:
 Open items
 ----------
 
-The design is not signed off. The items below are those that the sign-off
-configuration lists as pending after run signoff-12, with its figures. Later
-layouts are not released: that of run signoff-14 meets hold in every mode and
+Release 1.0, the layout of run signoff-12, is not signed off. The items below
+are those that the sign-off configuration listed as pending after that run,
+with its figures. Later layouts are not released: that of run signoff-14 meets hold in every mode and
 corner and the clock slew, that of run signoff-18 meets the sign-off drop
 with a new supply grid (M9 at an offset of 0.42 µm, macro M6 at 5.4 µm), and
-that of run signoff-19 also meets hold in every mode, the port buffers and the
-macro clock lead (-49.8 ps at worst) and misses slew on the fabric mux's
-``ahb_hclk`` input (359 ps at SS); the README gives its figures. A release from a
+that of run signoff-21 passes the sign-off command (SIGNOFF PASS) and misses
+only the project's shift arrivals and utilization bound; the README gives its
+figures. No views have been written from it yet. A release from a
 later layout changes the bump feed points of the supply pins, since the M9
 straps moved. Setup,
 the supply grid, LVS, DRC, slew, the ``core_clk`` port skew, the shift drop,

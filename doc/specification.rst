@@ -266,7 +266,7 @@ The macro and the logic together take about 700 ps. The wire runs 110 to
 416 ps left allow 1.7 ps/µm of buffered wire on the longest route. The macro
 clock lead (see Floorplan) is not counted here. A macro pin that clocks after
 its registers (a negative lead) takes that time from this path; on the routed
-design of run signoff-19 the line-buffer pins lead by -49.8 ps or more at FF,
+design of run signoff-21 the line-buffer pins lead by -49.5 ps or more at FF,
 and the sign-off timing checks judge every path.
 
 The same lead is taken from the write path in P2, where a negative lead adds
@@ -997,7 +997,7 @@ core pitch and M9 at 1.0 µm, the sign-off drop was 2.65% on VSS at the
 line-buffer macro in the south-east corner (run signoff-14); with this grid it
 is 2.00%, worst at a line-buffer pin buffer west of the line buffer (run
 signoff-18, line-buffer macros at their views' power), and 1.97% at line-buffer
-macro 4 once those pin buffers stand at their channel mouths (run signoff-19).
+macro 4 once those pin buffers stand at their channel mouths (run signoff-21).
 
 An IR estimate on the floorplan checks the grid before placement. It spreads
 the instances' power of the functional workload, taken as 53 mW, evenly over
@@ -1013,8 +1013,8 @@ Budgets measured by the project
 
 The sign-off command does not measure the following figures, and the
 project's scripts and reports give them. The figures are those of run
-signoff-19 (placement, tree and routes of commit 7151713, hold ECO of commit
-abcd2a4).
+signoff-21 (commit b0698ee, whose placement, tree and routes equal those of
+commit 7151713).
 
 .. list-table::
    :header-rows: 1
@@ -1032,8 +1032,8 @@ abcd2a4).
    * - Shift-group arrivals at SS and FF with OCV
      - Order of the groups kept, gaps of 200 ps or more, span of 900 ps or
        less, tree spread within 50 ps
-     - order kept; gaps 211.4, 191.5 and 211.6 ps, span 969.0 ps, spread
-       144.0 ps at SS
+     - order kept; gaps 210.7, 191.8 and 212.2 ps, span 966.0 ps, spread
+       141.0 ps at SS
    * - Chain lengths
      - 16 chains within 2% of the mean
      - 532 to 533
@@ -1045,15 +1045,15 @@ abcd2a4).
      - 7.0%
    * - Clock skew, insertion delay and macro clock lead
      - lead of -110 ps or more at FF
-     - lead -49.8 ps at worst (``u_line_buffer.g_macro[0]`` ``wclk``);
-       insertion 299.2 to 320.4 ps and skew 31.9 to 78.4 ps by group at SS
+     - lead -49.5 ps at worst (``u_line_buffer.g_macro[0]`` ``wclk``);
+       insertion 299.0 to 320.2 ps and skew 31.4 to 75.6 ps by group at SS
    * - Static IR drop of the shift workload
      - 2.4% of each rail
      - 0.29% and 0.32% (OpenROAD's grid analysis, macros at 0.1 mW)
    * - Static IR drop of the functional workload with each macro at its
        specified power
      - 2.4% of each rail
-     - 0.99% and 0.81% (OpenROAD's grid analysis on the sign-off run's
+     - 0.98% and 0.81% (OpenROAD's grid analysis on the sign-off run's
        instance power, estimate)
    * - Scan shift simulation on the final netlist
      - all chains shift their patterns through

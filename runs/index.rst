@@ -632,3 +632,13 @@ without taps and macros. A dash means the stage did not produce the figure.
      - 0
      - -
      - :doc:`closure_classes`
+   * - signoff-21
+     - b0698ee, clean checkout, stages to detailed route from grt-19
+     - sign-off; SIGNOFF PASS, own checks fail on the shift arrivals and utilization
+     - +13.7
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 7,038.3
+     - :doc:`closure_classes`

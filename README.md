@@ -11,7 +11,7 @@ has four scan shift groups with staggered clocks.
 
 ![routed layout](doc/layout_routed.png)
 
-The picture is the routed design of run signoff-19; release 1.0 is the
+The picture is the routed design of run signoff-21, which is signed off; release 1.0 is the
 earlier layout of run signoff-12. It shows
 the L-shaped outline in its 152.28 µm square, with the north-east notch from
 76.14 µm owned by another block. The nine line-buffer macros sit in two rows
@@ -38,99 +38,89 @@ run place-6.
 
 ## Targets and results
 
-Figures of the routed design come from run signoff-19. Its floorplan,
-placement, tree and routes are those of trial grt-19, a clean checkout of
-commit 7151713 on 8 threads, and `make signoff SIGNOFF_RECORD=1
-SIGNOFF_JOBS=6` ran the hold ECO and everything after it at commit abcd2a4,
-whose changes touch only the ECO and the timing reports. The sign-off
-command said SIGNOFF FAIL: 25 checks passed, electrical failed on one clock
-pin over the slew limit, and slack failed only on a pending row whose path now
-passes. Of the own checks, the shift arrivals and the utilization of the L
-fail. Commits 2da5a7a and 686769b after that run change the ECO (slew on clock
-pins and port nets, setup room where a mode has no hold check, a third round),
-and b0698ee takes out a tree step that run signoff-20 tried; no routed run of
-the current flow is recorded yet. The run records are in `runs/`.
+Figures of the routed design come from run signoff-21: `make signoff
+SIGNOFF_RECORD=1 SIGNOFF_JOBS=6` in a clean checkout of commit b0698ee on 8
+threads, with the stages up to detailed route of trial grt-19 (a clean
+checkout of commit 7151713) copied in by content, since b0698ee changes none
+of their inputs. The sign-off command said SIGNOFF PASS: 27 checks passed and
+none failed. Of the own checks, the shift arrivals and the utilization of the
+L fail, and both stay listed in `signoff/pending`. The commits after b0698ee
+change only documents and `signoff/pending`. The run records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Outline goal | 23,100 to 23,250 µm² | 23,189 µm² (152.28 µm square less the notch) | signoff-19 |
-| Bench runs | all pass | 12 of 12 pass, trace check against the Python model passes | signoff-19, `make test` |
-| Gate-level runs | all pass from random and all-ones starts | 24 of 24 (synthesized and final netlists) | signoff-19 |
-| Lines in and out, workload | at least 99.5% | 100% and 100% | signoff-19 |
-| Read return to response, poison to viral | at most 5 cycles | 5 and 5 | signoff-19 |
-| Mutants, all and control | at least 26 of 30 and 14 of 20 | 100% and 100% (29 of 30 and 20 of 20 on a second draw, seed 2, run mutants-2) | signoff-19 |
-| Line and branch coverage | at least 90% | lines 100%, branches 100% | signoff-19 |
-| Equivalence, RTL match, structure, crossings, constraints | pass | pass | signoff-19 |
-| Placed instances | planned 48,000, corrected to about 41,000 | 44,250 standard cells and 12 macros on the final layout | signoff-19 |
-| Cell area | | 7,038 µm² final | signoff-19 |
-| Setup | met at SS, FF, TT in every mode | met, worst +17.0 ps (func SS) | signoff-19 |
-| Hold | met in every mode and corner | met, worst +1.1 ps (func and capture FF), +2.6 ps in shift | signoff-19 |
-| Clocks (tree, slew at TT, port skew) | pass | pass, slew 55.68 ps at TT | signoff-19 |
-| Shift-group arrivals with OCV | gaps of 200 ps, span 900 ps, spread 50 ps | gaps 211.4, 191.5 and 211.6 ps, span 969.0 ps, spread 144.0 ps at SS; gaps met, span 923.7 ps, spread 100.6 ps at FF | signoff-19, open |
-| Group trees at SS | insertion 250 ps, skew 20 ps (targets) | insertion 299.2 to 320.4 ps, skew 31.9 to 33.4 ps in groups 0 to 2 and 78.4 ps in group 3 | signoff-19 |
-| Macro clock lead at FF | at least -110 ps | -49.8 ps at worst (`u_line_buffer.g_macro[0]` `wclk`) | signoff-19 |
-| Routing | no overflow, no violation | 0 overflow, 0 violations, 511 mm of wire | signoff-19 |
-| DRC | no marker | none in the 52 of 256 windows drawn (258 rules) | signoff-19 |
-| Supply grid and LVS (trace of metal to the cells' pins) | pass | pass | signoff-19 |
-| Port buffers and slew | a buffer at each switching port, slew at most 320 ps | port buffers pass; one pin over at SS, the fabric mux's `ahb_hclk` input at 359 ps | signoff-19, open |
-| Power, workload | recorded | 56.3 mW with the line-buffer macros at their views' 3.592 mW each; 37.5 mW with every macro at its specified power (estimates: typical-only macro views) | signoff-19 |
-| IR drop at the workload's power, sign-off command | at most 2.4% | VDD 1.35%, VSS 1.97% at line-buffer macros 8 and 4, with the line-buffer macros at 2.4 times their specified power (estimate) | signoff-19 |
-| IR drop at the workload's power, every macro at its specified power | at most 2.4% | VDD 0.99%, VSS 0.81% (own check `func_ir`, estimate) | signoff-19 |
-| Shift IR | at most 2.4% | VDD 0.29%, VSS 0.32% | signoff-19 |
-| SLVT share | at most 28% of cells | 7.0% | signoff-19 |
-| Hold-buffer area | under 8% of cell area | 4.46% (3,623 cells) | signoff-19 |
-| Scan chains | 16, within 2% | 16 of 532 to 533 flip-flops | signoff-19 |
-| Scan shift simulation | every chain | 16 of 16 pass on the final netlist | signoff-19 |
-| Four-state reset simulation | pass | pass | signoff-19 |
-| Utilization of the L | 52% at the floorplan, at most 56% | 51.7% at the floorplan, 58.3% final | signoff-19, open |
+| Outline goal | 23,100 to 23,250 µm² | 23,189 µm² (152.28 µm square less the notch) | signoff-21 |
+| Bench runs | all pass | 12 of 12 pass, trace check against the Python model passes | signoff-21, `make test` |
+| Gate-level runs | all pass from random and all-ones starts | 24 of 24 (synthesized and final netlists) | signoff-21 |
+| Lines in and out, workload | at least 99.5% | 100% and 100% | signoff-21 |
+| Read return to response, poison to viral | at most 5 cycles | 5 and 5 | signoff-21 |
+| Mutants, all and control | at least 26 of 30 and 14 of 20 | 100% and 100% (29 of 30 and 20 of 20 on a second draw, seed 2, run mutants-2) | signoff-21 |
+| Line and branch coverage | at least 90% | lines 100%, branches 100% | signoff-21 |
+| Equivalence, RTL match, structure, crossings, constraints | pass | pass | signoff-21 |
+| Placed instances | planned 48,000, corrected to about 41,000 | 44,250 standard cells and 12 macros on the final layout | signoff-21 |
+| Cell area | | 7,038 µm² final | signoff-21 |
+| Setup | met at SS, FF, TT in every mode | met, worst +13.7 ps (func SS) | signoff-21 |
+| Hold | met in every mode and corner | met, worst +2.7 ps (FF, every mode) | signoff-21 |
+| Clocks (tree, slew at TT, port skew) | pass | pass, slew 56.07 ps at TT | signoff-21 |
+| Shift-group arrivals with OCV | gaps of 200 ps, span 900 ps, spread 50 ps | gaps 210.7, 191.8 and 212.2 ps, span 966.0 ps, spread 141.0 ps at SS; gaps met, span 921.8 ps, spread 99.0 ps at FF | signoff-21, open |
+| Group trees at SS | insertion 250 ps, skew 20 ps (targets) | insertion 299.0 to 320.2 ps, skew 31.4 to 33.4 ps in groups 0 to 2 and 75.6 ps in group 3 | signoff-21 |
+| Macro clock lead at FF | at least -110 ps | -49.5 ps at worst (`u_line_buffer.g_macro[0]` `wclk`) | signoff-21 |
+| Routing | no overflow, no violation | 0 overflow, 0 violations, 510 mm of wire | signoff-21 |
+| DRC | no marker | none in the 52 of 256 windows drawn (258 rules) | signoff-21 |
+| Supply grid and LVS (trace of metal to the cells' pins) | pass | pass | signoff-21 |
+| Port buffers and slew | a buffer at each switching port, slew at most 320 ps | pass, worst slew 295 ps at SS | signoff-21 |
+| Power, workload | recorded | 56.3 mW with the line-buffer macros at their views' 3.592 mW each; 37.5 mW with every macro at its specified power (estimates: typical-only macro views) | signoff-21 |
+| IR drop at the workload's power, sign-off command | at most 2.4% | VDD 1.35%, VSS 1.97% at line-buffer macros 8 and 4, with the line-buffer macros at 2.4 times their specified power (estimate) | signoff-21 |
+| IR drop at the workload's power, every macro at its specified power | at most 2.4% | VDD 0.98%, VSS 0.81% (own check `func_ir`, estimate) | signoff-21 |
+| Shift IR | at most 2.4% | VDD 0.29%, VSS 0.32% | signoff-21 |
+| SLVT share | at most 28% of cells | 7.0% | signoff-21 |
+| Hold-buffer area | under 8% of cell area | 4.46% (3,622 cells) | signoff-21 |
+| Scan chains | 16, within 2% | 16 of 532 to 533 flip-flops | signoff-21 |
+| Scan shift simulation | every chain | 16 of 16 pass on the final netlist | signoff-21 |
+| Four-state reset simulation | pass | pass | signoff-21 |
+| Utilization of the L | 52% at the floorplan, at most 56% | 51.7% at the floorplan, 58.3% final | signoff-21, open |
 
 The macro figures rest on the fakeregfile typical-only Liberty view derated 10%,
 so every timing, power and drop figure that includes a macro is an estimate.
 
 ## What is closed and what is open
 
-Release 1.0 is the layout of run signoff-12. The layout of run signoff-19
-misses the sign-off on one clock pin's slew and is not a release. Neither is
-signed off.
+The layout of run signoff-21 is signed off: the sign-off command gives
+SIGNOFF PASS. Two of the project's own checks still fail on it (below), and it
+is not released. Release 1.0 is the earlier layout of run signoff-12, and the
+hand-off views (`make views`) have not been written from the signoff-21
+layout.
 
 Closed: the RTL of every unit at full size, frozen at commit 5a7e441; the
 testbench with its twelve runs, the reference model and the Murphi models; the
 constraints of the three modes; the flow from synthesis to the GDS with scan,
 the clock trees, timing repair, a clean detailed route, the hold ECO on the
-routed design, fill, the final netlist and parasitics; setup and hold in every
-mode and corner; clock slew and port skew; the port buffers; the macro clock
-lead; the supply grid, LVS and DRC; the functional drop in the sign-off
-command and with every macro at its specified power (own check); the shift
-drop; the hand-off views (`make views`, written from the signoff-12 layout),
-whose abstract states the L and leaves the notch free and whose timing models
-give VDD and VSS as supply pins; the integration notes; and the sign-off
-checks that pass in run signoff-19.
+routed design, fill, the final netlist and parasitics; every sign-off check,
+among them setup and hold in every mode and corner, slew and port buffers,
+clock slew and port skew, the supply grid, LVS, DRC and the functional drop;
+of the own checks the macro clock lead, the functional drop with every macro
+at its specified power, the shift drop, chains, the scan shift simulation,
+the four-state reset simulation, the SLVT share and the hold-buffer area; the
+integration notes.
 
 RTL freeze is declared at commit 5a7e441. Later RTL changes need a reason from
 a report, a review finding or a failing test. None of the misses below calls
 for one: each is a matter of the flow or the floorplan.
 
-Open (the shift arrivals and the utilization are listed in `signoff/pending`
-with their figures):
+Open (the first two are listed in `signoff/pending` with their figures):
 
-- Slew: the fabric mux's `ahb_hclk` input reads 359 ps at SS against 320 ps.
-  The port is on the east edge and the mux at the south edge beside
-  `scan_clk3`, so the outside driver meets 223 µm of routed wire. The ECO of
-  commit 2da5a7a buffers such a pin at its port; run signoff-20 passed
-  electrical with it on another tree, and no run of the current flow has it
-  yet. `signoff/pending` no longer lists slew, so the next run judges it.
-- The shift-group arrivals miss the gap from group 1 to group 2 at SS (191.5
-  ps), the span (969.0 ps) and the 50 ps spread. Groups 0 to 2 are 32 to 33
-  ps wide at SS; group 3 is 78.4 ps wide, since the event gate, the register
-  file's read-data gate and the east leaves of the response tree clock 40 to
-  63 ps after its mean over wires into the strip between the line-buffer rows.
-  Two of those wires route 2.5 times their length. Hanging the event gate
-  higher (run signoff-20) cleared the event and read-data registers, but the
-  fabric trees, on one 95 µm root wire from their mux, then routed 57 to 101
-  ps late; the step is out again until the fabric root is rebuilt. The group
-  means move by up to 13 ps between routed runs of the same balance, which is
-  what the gaps miss by.
-- Utilization of the L is 58.3% on the final layout, with 3,623 hold cells
+- The shift-group arrivals miss the gap from group 1 to group 2 at SS (191.8
+  ps), the span (966.0 ps at SS, 921.8 ps at FF) and the 50 ps spread. Groups
+  0 to 2 are 31 to 33 ps wide at SS; group 3 is 75.6 ps wide, since the event
+  gate, the register file's read-data gate and the east leaves of the response
+  tree clock 40 to 63 ps after its mean over wires into the strip between the
+  line-buffer rows (run signoff-19, same tree). Two of those wires route 2.5
+  times their length. Hanging the event gate higher (run signoff-20) cleared
+  the event and read-data registers, but the fabric trees, on one 95 µm root
+  wire from their mux, then routed 57 to 101 ps late; the step is out again
+  until the fabric root is rebuilt. The group means move by up to 13 ps
+  between routed runs of the same balance, which is what the gap misses by.
+- Utilization of the L is 58.3% on the final layout, with 3,622 hold cells
   (4.46% of cell area).
 - The ECO routes the whole design again in its first round, since a route of
   its changed nets alone stopped on a pin without an access point
@@ -146,11 +136,14 @@ What changed since run signoff-18, each from its cause
 (`runs/closure_classes.rst`): `scan_clk3` reaches the back and fabric muxes
 through one buffer at its port, and the line-buffer pin buffers that the
 legalizer left far from their pins stand at the mouth of their pin channel,
-which took the worst macro lead from -118.3 to -49.8 ps. The hold ECO buffers
-pins over 300 ps of slew, and reads the shift constraints with the `scan_en`
-case at the scan flops before the file, so that the port budgets count the
-gated flops as sign-off does; its timing of the one shift hold miss of
-signoff-18 had read 10.6 ps better than sign-off's.
+which took the worst macro lead from -118.3 to -49.5 ps. The hold ECO buffers
+every pin over 300 ps of slew, a port's net at its port (the fabric mux's
+`ahb_hclk` input read 359 ps at SS after 223 µm of wire in run signoff-19).
+It reads the shift constraints with the `scan_en` case at the scan flops
+before the file, so that the port budgets count the gated flops as sign-off
+does; its timing of the one shift hold miss of signoff-18 had read 10.6 ps
+better than sign-off's. It keeps a mode's setup slack where that mode has no
+hold check, and runs a third round (both from run signoff-20).
 
 ## Running
 
@@ -167,7 +160,7 @@ the views check on faulty copies of a LEF and a Liberty model.
 | `make model` | The Murphi models (Debian package `rumur`), outside CI, about 6 minutes |
 | `make -f flow/flow.mk flow` | Synthesis to placement with reports and picture, about 10 minutes on 8 threads |
 | `make finish` | Clock tree, timing repair, routing, the hold ECO, fill, GDS, final netlist and parasitics, reports and picture, on 8 threads: placement 4 minutes, the tree and its repair 13, global route with its setup repair 55, the hold stage 4, detailed route 28 (run signoff-15), the hold ECO 34 (run signoff-18) |
-| `make signoff` | `make finish`, the full sign-off run and the project's own checks; after the ECO about 45 minutes with `SIGNOFF_JOBS=6` (run signoff-19); `SIGNOFF_RECORD=1` renews `runs/signoff.csv` |
+| `make signoff` | `make finish`, the full sign-off run and the project's own checks; after the ECO about 45 minutes with `SIGNOFF_JOBS=6` (run signoff-21); `SIGNOFF_RECORD=1` renews `runs/signoff.csv` |
 | `make release` | `make signoff`, then `make views` on the same layout |
 | `make eco` | The hold ECO on the routed design, part of `make finish`: endpoint slacks of every mode and corner with the sign-off constraints, delay cells at the pins, buffers for clock pins near the clock slew limit and for pins over 300 ps of slew, three rounds (`runs/closure_classes.rst`, runs eco-6, signoff-19 and signoff-20) |
 | `make func-ir func-ir-negative` | The functional drop with every macro at its specified power, on the sign-off run's instance power; the second gives it an unreadable power report, on which it must fail |
