@@ -9,12 +9,12 @@ provide, and what the block assumes of its neighbours. The behaviour at the
 ports and registers is specified in *Zambezi-PCT interface*, and the sizes,
 budgets and margins are derived in *Zambezi-PCT specification*.
 
-These notes describe release 1.0, the layout of run signoff-12 (commit
-05c5676), and its figures are those of that run unless a section names
-another. The views were written from that layout by ``make views``. Release
-1.0 is not signed off, and its open items are listed at the end. The later
-layout of run signoff-21 is signed off but not released, and no views have
-been written from it.
+These notes describe release 1.1, the layout of run signoff-21 (built at
+commit b0698ee, views and release bars at commit 6ad3af6), and its figures
+are those of that run unless a section names another. The views were written
+from that layout by ``make views``. Release 1.1 passes the sign-off command,
+its release bars included; two of the specification's own figures are missed,
+and are listed at the end. Release 1.0 (run signoff-12) is superseded.
 
 Outline
 -------
@@ -137,7 +137,7 @@ that moves the array against the block is not covered by any run.
    * - VSS bumps (centre, µm)
      - (24, 72), (72, 24), (72, 120), (120, 72)
    * - Feed points onto the M9 straps under the pads
-     - 94 on VDD, 60 on VSS
+     - 94 on VDD, 82 on VSS
 
 The bump at (120, 120) lies over the notch and does not feed this block. The
 pads at (72, 72), (72, 120) and (120, 72) reach 3.86 µm into the notch. The
@@ -160,27 +160,27 @@ Power).
      - Current a rail at 0.7 V
      - Run
    * - Functional, full-rate merge traffic over 306.9 to 2,658.9 ns
-     - 70.4 mW
-     - about 100 mA
-     - signoff-12
+     - 56.3 mW
+     - about 80 mA
+     - signoff-21
    * - Shift at 200 MHz, every flip-flop output toggling in half the cycles,
        macros at 0.1 mW each
-     - 8.85 mW
+     - 8.88 mW
      - about 13 mA
-     - own shift IR check of signoff-12
+     - own shift IR check of signoff-21
 
 The functional figure is the mean over the workload's window, and the shift
-figure a vectorless estimate. The functional figure counts the line-buffer
-macros twice over, at their Liberty views' 3.592 mW each plus the specified
-1.5 mW, as the sign-off configuration of that run did; with every macro at its
-specified power the workload draws about 38 mW (run signoff-14). The current is the power over the 0.7 V supply
+figure a vectorless estimate. The functional figure takes the line-buffer
+macros at their Liberty views' 3.592 mW each, 2.4 times their specified
+1.5 mW; with every macro at its specified power the workload draws 37.5 mW
+(run signoff-21). The current is the power over the 0.7 V supply
 that the sign-off IR analysis takes. The functional figure rests on the
 macros' typical-only view and their specified power, so it is an estimate. The
 corner of either power figure, the peak current and the share of each bump are
-not defined. The static drop at the functional workload is 2.06% on VDD and
-3.70% on VSS against the 2.4% limit, worst at ``u_line_buffer.g_macro[4]``
-(147.02, 15.19) µm, and in shift 0.32% and 0.38% (run signoff-12). The VSS
-figure is an open item.
+not defined. The static drop at the functional workload is 1.35% on VDD, worst
+at ``u_line_buffer.g_macro[8]`` (138.66, 62.02) µm, and 1.97% on VSS, worst
+at ``u_line_buffer.g_macro[4]`` (147.02, 15.19) µm, against the 2.4% limit;
+in shift it is 0.29% and 0.32% (run signoff-21).
 
 Clocks
 ------
@@ -261,9 +261,15 @@ rising edge. The stagger must come from the tester, because a delay line on the
 die cannot hold it across SS and FF. At the flip-flops the groups must keep
 this order with gaps of at least 200 ps and a span of at most 900 ps, which
 leaves the four trees a budget of 50 ps of spread (*Zambezi-PCT specification*,
-section Test). The measured arrivals are an open item. The sign-off clock
-check of run signoff-2 gives an insertion delay of 457 ps and a skew of 77 ps
-for the routed trees. The corner of these two figures is not recorded.
+section Test). The measured arrivals are an open item. On the routed trees of
+run signoff-21, with 5% of on-chip variation each way, the groups' mean
+insertion from the scan clock port is 299.0 to 320.2 ps at SS and 192.5 to
+205.1 ps at FF, and the skew inside a group 31.4 to 33.4 ps at SS in groups 0
+to 2 and 75.6 ps in group 3. The gaps at SS are 210.7, 191.8 and 212.2 ps and
+the span 966.0 ps; at FF the gaps are 231.7, 218.0 and 228.0 ps and the span
+921.8 ps. A tester that spaces the edges by 275 ps therefore sees a gap of
+191.8 ps from group 1 to group 2 at SS, 8.2 ps less than the specification
+allows, and a span 66.0 ps over it.
 
 Port timing budgets
 -------------------
@@ -445,16 +451,21 @@ shift.
 The chains are described stage by stage in *zambezi_pct scan chains*, kept
 under ``doc/handoff``. Each line gives the chain, the position (0 next to
 ``scan_in``), the instance and the group. The chains are stitched by location
-at placement, so the description belongs to one placement. The committed copy
-is that of the current flow's placement (run signoff-15), which CI compares
-with each new placement; release 1.0 carries the copy of its own commit,
-which matches the placement of signoff-12. A netlist and its chain
-description must therefore come from the same run. ``make scan-description``
-writes the description from the placement in ``build/flow/scan_chains.txt``.
+at placement. From commit be88161 on, the flow orders each chain again once
+the clock tree is built, inside each run of stages on one tree, so that
+neighbouring stages share a leaf clock net where they can; the stages where a
+chain changes group or tree stay in place. The description therefore belongs
+to one placement and one tree. Release 1.1 was built before that change and
+carries the copy of commit 6ad3af6, which equals the placement's chains of
+run signoff-21. The committed copy at later commits is that of the current
+flow's tree (run signoff-22), which CI compares with the tree it builds from
+the placement. A netlist and its chain description must therefore come from
+the same run. ``make scan-description`` writes the description from
+``build/flow/4_scan_chains.txt``.
 
 The scan shift simulation checks the chains on a gate-level netlist. It is run
 with ``make scan-shift-sim``, which takes ``build/flow/6_final.v`` and
-``build/flow/scan_chains.txt`` unless ``OWNCHECK_NETLIST`` and
+``build/flow/4_scan_chains.txt`` unless ``OWNCHECK_NETLIST`` and
 ``OWNCHECK_CHAINS`` name others. A description with its header lines, such as
 the committed one, is read as it stands. It needs Yosys, Verilator and the ASAP7 platform under
 ``FLOW_HOME``. The netlist is built with Verilator against the kit's
@@ -467,7 +478,7 @@ length earlier, inverted for a chain of odd length. No delays are read, so the
 simulation checks the connection and the order of the chains and not their
 timing. The result is written to ``build/ownchecks/scan_shift/run.log`` and
 passes with ``scan_shift_tb: PASS``. All 16 chains passed on the final
-netlist of run signoff-12.
+netlist of run signoff-21.
 
 Test patterns, fault coverage and a memory test of the macros are not defined
 in the repository.
@@ -620,13 +631,15 @@ the sign-off run are written from the floorplan's bumps
 (``build/flow/bumps.csv``) by ``scripts/power_sources.py``. ``make signoff``
 fails when the committed sources differ from the bumps.
 
-The views of release 1.0 were written from the layout of run signoff-12 at
-commit 05c5676, and the manifest was renewed at commit 0b7ef83, where every
-stage was reused by content. They are an abstract of 152.28 × 152.28 µm with
-1,881 pins, timing models with 1,879 signal pins and 3,158 arcs at 0.63 V
-(SS), 0.7 V (TT) and 0.77 V (FF), a netlist of 43,378 instances without
-fillers, taps and decaps, the SPEF of 44,816 nets, the mode constraints and
-the constraints written out for each mode and corner.
+The views of release 1.1 were written from the layout of run signoff-21 at
+commit 6ad3af6, where every stage of the flow was reused by content, each
+corner's timing model in a session of its own. They are an abstract of
+152.28 × 152.28 µm with 1,881 pins, timing models with 1,879 signal pins and
+3,158 arcs at 0.63 V (SS), 0.7 V (TT) and 0.77 V (FF), a netlist of 44,262
+instances without fillers, taps and decaps, the SPEF of 45,734 nets, the mode
+constraints and the constraints written out for each mode and corner. Its
+signal pins lie where those of release 1.0 lay, pin for pin; the VDD and VSS
+pin shapes differ, since the M9 straps moved.
 
 The views have these limits:
 
@@ -645,19 +658,15 @@ The views have these limits:
 Open items
 ----------
 
-Release 1.0, the layout of run signoff-12, is not signed off. The items below
-are those that the sign-off configuration listed as pending after that run,
-with its figures. Later layouts are not released: that of run signoff-14 meets hold in every mode and
-corner and the clock slew, that of run signoff-18 meets the sign-off drop
-with a new supply grid (M9 at an offset of 0.42 µm, macro M6 at 5.4 µm), and
-that of run signoff-21 passes the sign-off command (SIGNOFF PASS) and misses
-only the project's shift arrivals and utilization bound; the README gives its
-figures. No views have been written from it yet. A release from a
-later layout changes the bump feed points of the supply pins, since the M9
-straps moved. Setup,
-the supply grid, LVS, DRC, slew, the ``core_clk`` port skew, the shift drop,
-the macro clock lead (at least -110 ps at FF, worst -71.7 ps) and the scan
-chains pass.
+Release 1.1, the layout of run signoff-21, passes the sign-off command with
+its release bars (``SIGNOFF PASS``, 29 passed): setup, hold in every mode and
+corner, slew, capacitance and fanout, the clocks' slew and port skew, the
+supply grid, the drop, LVS, DRC, the equivalence and the benches. Of the
+figures that the project's own scripts measure, the macro clock lead (worst
+-49.5 ps at FF), chains, hold-buffer area, Vt mix, the shift drop, the scan
+shift simulation and the four-state reset simulation pass. The two items below
+are missed, with the figures of signoff-21; both stand in
+``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -667,23 +676,18 @@ chains pass.
      - Item
      - Limit
      - Figure
-   * - Timing
-     - Hold, every mode and corner
-     - 0 ps
-     - -29.7 ps in shift at SS (AHB inputs into ``u_ahb_regs``, 5 endpoints, 65 at FF), -12.8 ps in capture at SS (``core_rst_n``), -11.1 ps at FF on 82 endpoints (line-buffer write data), -3.2 ps in func at SS (``scan_in[14]``)
-   * - IR drop
-     - VSS, functional workload
-     - 2.4%
-     - 3.70% at ``u_line_buffer.g_macro[4]`` (147.02, 15.19) µm; VDD 2.06%
-   * - Clocks
-     - Clock slew at TT
-     - 60 ps
-     - 60.62 ps on 2 of 8,533 pins
    * - Clocks
      - Shift-group arrivals with OCV
      - gaps of 200 ps or more, span of 900 ps or less, spread of 50 ps
-     - SS: gaps 175.7, 161.0 and 207.8 ps, span 961.1 ps, spread 156.6 ps. FF: gaps met, span 913.5 ps, spread 106.0 ps.
+     - SS: gaps 210.7, 191.8 and 212.2 ps, span 966.0 ps, spread 141.0 ps. FF: gaps met, span 921.8 ps, spread 99.0 ps.
    * - Floorplan
      - Utilization of the L, final
      - 50 to 56%
-     - 58.1%
+     - 58.3%
+
+The shift-arrival miss matters to the tester: with its edges 275 ps apart, the
+flip-flops of group 2 may see their edge as little as 191.8 ps after those of
+group 1 at SS. A chain that crosses from group 2 into group 1 has that gap,
+plus its clock-to-output and wire, as hold margin; the sign-off command's
+shift mode, whose scan clocks carry the tester's edges, found no hold miss.
+The utilization miss does not change the outline, which is fixed.

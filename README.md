@@ -11,8 +11,8 @@ has four scan shift groups with staggered clocks.
 
 ![routed layout](doc/layout_routed.png)
 
-The picture is the routed design of run signoff-21, which is signed off; release 1.0 is the
-earlier layout of run signoff-12. It shows
+The picture is the routed design of run signoff-21, which is signed off and
+is release 1.1. It shows
 the L-shaped outline in its 152.28 µm square, with the north-east notch from
 76.14 µm owned by another block. The nine line-buffer macros sit in two rows
 under the notch, and the consumer-log and error-source macros against its west
@@ -34,7 +34,8 @@ run place-6.
 | `doc/integration.rst` | Integration notes: outline and notch, pins, supplies, clocks, port budgets, resets, test, macros, open items |
 | `doc/handoff/scan_chains.txt` | The scan chain description (generated, see its first line) |
 | `runs/index.rst` | The run table and the record of each run that decided something |
-| `runs/release_1_0.rst` | The record of release 1.0: its run, verdict, deliverables and worst path |
+| `runs/release_1_1.rst` | The record of release 1.1 (run signoff-21): its runs, verdicts, deliverables and worst path |
+| `runs/release_1_0.rst` | The record of release 1.0 (run signoff-12, superseded) |
 
 ## Targets and results
 
@@ -85,11 +86,11 @@ so every timing, power and drop figure that includes a macro is an estimate.
 
 ## What is closed and what is open
 
-The layout of run signoff-21 is signed off: the sign-off command gives
-SIGNOFF PASS. Two of the project's own checks still fail on it (below), and it
-is not released. Release 1.0 is the earlier layout of run signoff-12, and the
-hand-off views (`make views`) have not been written from the signoff-21
-layout.
+The layout of run signoff-21 is signed off and released as release 1.1: the
+sign-off command gives SIGNOFF PASS, with its release bars too (29 passed),
+and `make views` wrote the hand-off views from it (`runs/release_1_1.rst`).
+Two of the project's own checks still fail on it (below). Release 1.0, the
+layout of run signoff-12, is superseded.
 
 Closed: the RTL of every unit at full size, frozen at commit 5a7e441; the
 testbench with its twelve runs, the reference model and the Murphi models; the
