@@ -451,21 +451,16 @@ shift.
 The chains are described stage by stage in *zambezi_pct scan chains*, kept
 under ``doc/handoff``. Each line gives the chain, the position (0 next to
 ``scan_in``), the instance and the group. The chains are stitched by location
-at placement. From commit be88161 on, the flow orders each chain again once
-the clock tree is built, inside each run of stages on one tree, so that
-neighbouring stages share a leaf clock net where they can; the stages where a
-chain changes group or tree stay in place. The description therefore belongs
-to one placement and one tree. Release 1.1 was built before that change and
-carries the copy of commit 6ad3af6, which equals the placement's chains of
-run signoff-21. The committed copy at later commits is that of the current
-flow's tree (run signoff-22), which CI compares with the tree it builds from
-the placement. A netlist and its chain description must therefore come from
-the same run. ``make scan-description`` writes the description from
-``build/flow/4_scan_chains.txt``.
+at placement, so the description belongs to one placement. The committed copy
+is that of the current flow's placement, which is the placement of run
+signoff-21 and so of release 1.1, and CI compares it with each new placement.
+A netlist and its chain description must therefore come from the same run.
+``make scan-description`` writes the description from the placement in
+``build/flow/scan_chains.txt``.
 
 The scan shift simulation checks the chains on a gate-level netlist. It is run
 with ``make scan-shift-sim``, which takes ``build/flow/6_final.v`` and
-``build/flow/4_scan_chains.txt`` unless ``OWNCHECK_NETLIST`` and
+``build/flow/scan_chains.txt`` unless ``OWNCHECK_NETLIST`` and
 ``OWNCHECK_CHAINS`` name others. A description with its header lines, such as
 the committed one, is read as it stands. It needs Yosys, Verilator and the ASAP7 platform under
 ``FLOW_HOME``. The netlist is built with Verilator against the kit's

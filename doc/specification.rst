@@ -658,10 +658,7 @@ Sixteen scan chains run from ``scan_in`` to ``scan_out``, and each chain is
 within 2% of the mean length. All flip-flops are scanned except the first stage
 of each synchronizer. With 8,527 scan flip-flops (run place-4) a chain holds
 532 or 533 of them, and the limit allows about 10 flip-flops either way. The chains are
-stitched by location after placement, and ordered again inside each clock tree
-once the trees are built, so that neighbouring stages share a leaf clock net
-where they can: between leaf nets the two stages share only part of their clock
-paths, and the rest carries the derate into the hold check of the step.
+stitched after placement.
 
 The tester places the shift edges of the four groups 275 ps apart (0, 275, 550
 and 825 ps). The arrivals at the flip-flops must keep this order at SS and FF,
