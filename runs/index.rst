@@ -642,3 +642,33 @@ without taps and macros. A dash means the stage did not produce the figure.
      - 0
      - 7,038.3
      - :doc:`closure_classes`
+   * - release-1.1
+     - 6ad3af6, build of signoff-21 copied in
+     - release bars and views; SIGNOFF PASS, 29 passed
+     - +13.7
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 7,038.3
+     - :doc:`release_1_1`
+   * - rp-1
+     - global route of signoff-21, 4 threads
+     - ``repair_timing -recover_power`` on global route, stopped after 22 minutes
+     - +11.3
+     - 0
+     - -48.1
+     - -
+     - -
+     - -1.3% of the tool's area
+     - :doc:`closure_classes`
+   * - signoff-22
+     - be88161, clean checkout, synthesis to placement from signoff-21
+     - sign-off; SIGNOFF FAIL on one setup endpoint at func SS; ECO round 1 at 19 endpoints
+     - -1.6
+     - -1.6
+     - +1.8
+     - 0
+     - 0
+     - 7,000.4
+     - :doc:`closure_classes`

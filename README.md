@@ -46,7 +46,10 @@ checkout of commit 7151713) copied in by content, since b0698ee changes none
 of their inputs. The sign-off command said SIGNOFF PASS: 27 checks passed and
 none failed. Of the own checks, the shift arrivals and the utilization of the
 L fail, and both stay listed in `signoff/pending`. The commits after b0698ee
-change only documents and `signoff/pending`. The run records are in `runs/`.
+leave every input of the flow as it was at b0698ee: a chain order by leaf
+clock net (be88161) was routed in run signoff-22 and taken out again
+(e5177d7). The release bars and the views ran on the same layout at commit
+6ad3af6 (release 1.1). The run records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -122,10 +125,20 @@ Open (the first two are listed in `signoff/pending` with their figures):
   until the fabric root is rebuilt. The group means move by up to 13 ps
   between routed runs of the same balance, which is what the gap misses by.
 - Utilization of the L is 58.3% on the final layout, with 3,622 hold cells
-  (4.46% of cell area).
-- The ECO routes the whole design again in its first round, since a route of
-  its changed nets alone stopped on a pin without an access point
-  (DRT-1231, run eco-6).
+  (4.46% of cell area). The L holds 8,731 µm² at the floorplan and 9,862 µm²
+  at the end; of the 1,131 µm² of growth the clock trees take 352, the hold
+  cells 314, the placement's slew buffers 220 (mostly `BUFx16f` and
+  `BUFx12f`), the timing-driven placement's buffers 180 and the port buffers
+  136 (`runs/closure_classes.rst`, section Utilization). 56% leaves 734.
+  `repair_timing -recover_power` on global route gave back about 1.3% and
+  took setup below the route's 20 ps margin (trial rp-1, not taken).
+- The hold ECO takes about 1,300 endpoints in its first round and routes the
+  whole design again there, since a route of its changed nets alone stopped
+  on a pin without an access point (DRT-1231, run eco-6). Chains ordered by
+  leaf clock net after the tree (run signoff-22) cut that round to 19
+  endpoints and the hold cells to 2,715, but that route missed setup at func
+  SS by 1.6 ps on the lookup path, and the ECO has no setup repair, so the
+  order was taken out again.
 - The bench catches every mutant of the sign-off draw and 29 of 30 and 20 of
   20 of a second draw (seed 2, run mutants-2). The one survivor,
   `u_consumer_log.rd_done` stuck at 1, brings forward the completion of a
@@ -133,7 +146,8 @@ Open (the first two are listed in `signoff/pending` with their figures):
   exactly, so no register read changes. Shift itself is simulated only on the
   netlist, since the RTL has no chains.
 
-What changed since run signoff-18, each from its cause
+Since run signoff-21: release 1.1 (`runs/release_1_1.rst`), run signoff-22
+and trial rp-1 above. What changed from run signoff-18 to signoff-21, each from its cause
 (`runs/closure_classes.rst`): `scan_clk3` reaches the back and fabric muxes
 through one buffer at its port, and the line-buffer pin buffers that the
 legalizer left far from their pins stand at the mouth of their pin channel,
