@@ -672,3 +672,33 @@ without taps and macros. A dash means the stage did not produce the figure.
      - 0
      - 7,000.4
      - :doc:`closure_classes`
+   * - se-1
+     - d628fe0, floorplan of signoff-21, 4 threads
+     - placement with the ``scan_en`` tree by location
+     - +40.8
+     - 0
+     - -
+     - -
+     - -
+     - 6,145.5
+     - :doc:`closure_classes`
+   * - signoff-23
+     - d628fe0, clean checkout, synthesis and floorplan from signoff-21
+     - sign-off; SIGNOFF FAIL on hold in shift at FF after the ECO's second round stopped (DRT-1231)
+     - +1.9
+     - 0
+     - -12.1
+     - 0
+     - 0
+     - 6,832.6
+     - :doc:`closure_classes`
+   * - signoff-24
+     - 5583145, clean checkout, synthesis and floorplan from signoff-21, 6 threads
+     - sign-off; SIGNOFF FAIL on slew and hold at FF after the ECO's second round stopped (DRT-1231)
+     - +5.2
+     - 0
+     - -1.4
+     - 0
+     - 0
+     - 6,827.4
+     - :doc:`closure_classes`

@@ -48,7 +48,9 @@ none failed. Of the own checks, the shift arrivals and the utilization of the
 L fail, and both stay listed in `signoff/pending`. The commits after b0698ee
 leave every input of the flow as it was at b0698ee: a chain order by leaf
 clock net (be88161) was routed in run signoff-22 and taken out again
-(e5177d7). The release bars and the views ran on the same layout at commit
+(e5177d7), and a `scan_en` tree built by location, alone and with that chain
+order (d628fe0 and 5583145), was routed in runs signoff-23 and signoff-24 and
+taken out again (1b3c3f0). The release bars and the views ran on the same layout at commit
 6ad3af6 (release 1.1). The run records are in `runs/`.
 
 | Target | Limit | Measured | Run |
@@ -131,14 +133,29 @@ Open (the first two are listed in `signoff/pending` with their figures):
   `BUFx12f`), the timing-driven placement's buffers 180 and the port buffers
   136 (`runs/closure_classes.rst`, section Utilization). 56% leaves 734.
   `repair_timing -recover_power` on global route gave back about 1.3% and
-  took setup below the route's 20 ps margin (trial rp-1, not taken).
+  took setup below the route's 20 ps margin (trial rp-1, not taken). The
+  placement's slew buffers were nearly all on `scan_en`, which the
+  timing-driven placement buffers while the scan inputs are still tied to
+  it: a tree of 303 buffers by location in their place (32.3 µm² against
+  232.4) took the final layout of run signoff-23 to 57.1%, but that run
+  failed sign-off through the hold ECO (next item). The three attempts and
+  the open class are summed up in `runs/closure_classes.rst`, section Classes
+  left open.
 - The hold ECO takes about 1,300 endpoints in its first round and routes the
   whole design again there, since a route of its changed nets alone stopped
   on a pin without an access point (DRT-1231, run eco-6). Chains ordered by
   leaf clock net after the tree (run signoff-22) cut that round to 19
   endpoints and the hold cells to 2,715, but that route missed setup at func
   SS by 1.6 ps on the lookup path, and the ECO has no setup repair, so the
-  order was taken out again.
+  order was taken out again. With the `scan_en` tree (runs signoff-23 and
+  signoff-24) the second round's route of its changed nets stopped on a
+  scan-enable pin without an access point (DRT-1231), so the ECO kept its
+  first round's database: sign-off then read hold in shift at FF at -12.1 ps
+  on five `u_ahb_regs.req_wdata` inputs (signoff-23), and hold at FF at
+  -1.4 ps on a line-buffer address pin with 19 pins over the 320 ps slew
+  limit at SS (signoff-24). A later
+  round that stops there should route the whole design again, as the first
+  does.
 - The bench catches every mutant of the sign-off draw and 29 of 30 and 20 of
   20 of a second draw (seed 2, run mutants-2). The one survivor,
   `u_consumer_log.rd_done` stuck at 1, brings forward the completion of a
@@ -146,8 +163,8 @@ Open (the first two are listed in `signoff/pending` with their figures):
   exactly, so no register read changes. Shift itself is simulated only on the
   netlist, since the RTL has no chains.
 
-Since run signoff-21: release 1.1 (`runs/release_1_1.rst`), run signoff-22
-and trial rp-1 above. What changed from run signoff-18 to signoff-21, each from its cause
+Since run signoff-21: release 1.1 (`runs/release_1_1.rst`), runs
+signoff-22, signoff-23 and signoff-24 and trials rp-1 and se-1 above. What changed from run signoff-18 to signoff-21, each from its cause
 (`runs/closure_classes.rst`): `scan_clk3` reaches the back and fabric muxes
 through one buffer at its port, and the line-buffer pin buffers that the
 legalizer left far from their pins stand at the mouth of their pin channel,
