@@ -578,7 +578,13 @@ group means on the extracted wires, in three steps:
    mean at SS, and whose route is more than 1.3 times its pin span, is routed
    again with the clock nets held to M6 and M7. Clock nets into the strip
    between the line-buffer rows went round the data nets on M4 and M5, up to
-   2.2 times their pin span.
+   2.2 times their pin span. In the same step, a leaf with a register clock
+   pin over 56 ps of slew at TT has its far registers, those no nearer to the
+   leaf buffer than 10 µm short of the nearest such pin, moved to a copy of
+   the leaf buffer, driven from the same net and placed at their centre. The
+   hold ECO would otherwise give those pins a buffer in series after the
+   balance: on run signoff-27 it took two registers of group 3 19.5 ps later
+   at SS.
 2. Tree buffers above each group's earliest registers at SS go from SLVT to
    the LVT cell of the same size, in rounds, while every register below them
    stays at least 4 ps (2 ps at FF) short of the group's latest arrival and
@@ -879,6 +885,30 @@ these densities, cells over the area of the quarter free of macros:
      - not counted
      - 60%
      - 17.5% (place-5)
+
+Utilization of the L is 52% at the floorplan and at most 56% on the final
+layout. The clock trees, the hold cells, the timing-driven placement's buffers
+and the port buffers add about 920 µm² after the floorplan, which left runs
+signoff-25 to signoff-27 at 57.1%, 190 µm² over the bound. An area recovery
+on the routed design, after the clock ECO and ahead of the hold ECO, takes it
+back from the logic cells that have room in time:
+
+- A logic cell whose worst functional path at SS has 50 ps of setup slack or
+  more goes to the smallest cell of its function and threshold voltage. The
+  two-input XOR and XNOR go to their xp5 cells, NAND2 of drive 1 to xp5,
+  NOR2, NAND3 and NOR3 to xp33, the other inverting gates of drive 1 to xp5,
+  the non-inverting gates of drive 2 to drive 1, and buffers and inverters to
+  drive 2 and drive 1. The platform bars the weak cells (``*xp*``) from
+  synthesis and timing repair, and the bar is lifted for this step alone.
+- A changed cell goes back while a path through it has less than 40 ps of
+  slack at SS or its output slew is over 120 ps at SS. The cells of one path
+  share its slack, so each pass takes back every other one of them, until
+  none is under.
+- Cells on clock nets or at ports, the hold, clock-ECO and scan-enable cells
+  and cells with no timed functional path keep their masters.
+- The narrower cell keeps its origin, so no cell moves. The first round of
+  the hold ECO, which routes the whole design again, routes the changed
+  nets, and its timing of every mode and corner includes them.
 
 Pins
 ~~~~

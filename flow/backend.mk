@@ -18,6 +18,12 @@ CLOCK_LATE_PS ?= 20
 CLOCK_DETOUR ?= 1.3
 CLOCK_TRIM_SLEW_PS ?= 56
 CLOCK_TRIM_SETUP_PS ?= 10
+# area recovery on the routed design, ahead of the hold eco: logic cells with this much setup slack at ss are
+# taken to the smallest cell of their function, while every path through them keeps the kept slack and their
+# output slew stays under the limit (specification, section Floorplan)
+AREA_CANDIDATE_PS ?= 50
+AREA_KEEP_PS ?= 40
+AREA_SLEW_PS ?= 120
 # the hold eco on the routed design: hold margins in ps by round, the setup it must leave, and the clock pin
 # slew at the typical corner above which a leaf's far pins get a buffer of their own (the limit is 60 ps).
 # sign-off read the worst shift hold 2.1 ps worse than the eco's own timing, the other modes within 0.1 ps
@@ -47,6 +53,7 @@ BACKEND_ENV = $(FLOW_ENV) FLOW_THREADS=$(BACKEND_THREADS) FLOW_GRT_SETUP_MARGIN_
     FLOW_ECO_HOLD_MARGIN_PS="$(ECO_HOLD_MARGIN_PS)" FLOW_ECO_SHIFT_HOLD_MARGIN_PS="$(ECO_SHIFT_HOLD_MARGIN_PS)" \
     FLOW_CLOCK_LATE_PS=$(CLOCK_LATE_PS) FLOW_CLOCK_DETOUR=$(CLOCK_DETOUR) FLOW_CLOCK_TRIM_SLEW_PS=$(CLOCK_TRIM_SLEW_PS) \
     FLOW_CLOCK_TRIM_SETUP_PS=$(CLOCK_TRIM_SETUP_PS) \
+    FLOW_AREA_CANDIDATE_PS=$(AREA_CANDIDATE_PS) FLOW_AREA_KEEP_PS=$(AREA_KEEP_PS) FLOW_AREA_SLEW_PS=$(AREA_SLEW_PS) \
     FLOW_ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) FLOW_ECO_SETUP_REPAIR_PS=$(ECO_SETUP_REPAIR_PS) \
     FLOW_ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) \
     FLOW_ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) FLOW_ECO_SLEW_PS=$(ECO_SLEW_PS) FLOW_ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER)
@@ -61,7 +68,7 @@ BACKEND_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
     $(foreach macro,$(FLOW_MACROS),$(FLOW_PLATFORM)/lef/$(macro).lef)
 BACKEND_GDS := $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-.PHONY: cts-tree cts route-global-setup route-global route clock-eco eco finish finish-views backend-reports backend-image
+.PHONY: cts-tree cts route-global-setup route-global route clock-eco area-eco eco finish finish-views backend-reports backend-image
 
 cts-tree: flow-place
 	@$(FLOW_STAMP) --stage cts --stamp $(FLOW_DIR)/4_0_tree.stamp --log $(FLOW_DIR)/logs/4_0_tree.log \
@@ -115,10 +122,19 @@ clock-eco: route
 	    -- $(BACKEND_ENV) sh flow/clock_eco.sh
 	@cat $(FLOW_DIR)/reports/clock_eco.txt
 
-eco: clock-eco
+area-eco: clock-eco
+	@$(FLOW_STAMP) --stage area-eco --stamp $(FLOW_DIR)/5_2_area.stamp --log $(FLOW_DIR)/logs/5_2_area.log \
+	    --inputs $(FLOW_DIR)/5_2_clock.odb $(BACKEND_SETUP) flow/area_eco.sh flow/area_eco.tcl \
+	        flow/eco_extract.tcl constraints/func.sdc \
+	    --settings THREADS=$(BACKEND_THREADS) CANDIDATE=$(AREA_CANDIDATE_PS) KEEP=$(AREA_KEEP_PS) SLEW=$(AREA_SLEW_PS) \
+	    --outputs $(FLOW_DIR)/5_2_area.odb \
+	    -- $(BACKEND_ENV) sh flow/area_eco.sh
+	@cat $(FLOW_DIR)/reports/area_eco.txt
+
+eco: area-eco
 	@$(FLOW_STAMP) --stage eco --stamp $(FLOW_DIR)/5_3_eco.stamp --log $(FLOW_DIR)/logs/5_3_eco.log \
-	    --inputs $(FLOW_DIR)/5_2_clock.odb $(BACKEND_SETUP) flow/eco.sh flow/eco_extract.tcl flow/eco_slack.tcl flow/shift_sdc.tcl \
-	        flow/eco.tcl $(foreach mode,$(BACKEND_MODES),constraints/$(mode).sdc) \
+	    --inputs $(FLOW_DIR)/5_2_area.odb $(BACKEND_SETUP) flow/eco.sh flow/eco_extract.tcl flow/eco_slack.tcl flow/shift_sdc.tcl \
+	        flow/eco.tcl flow/eco_route.tcl $(foreach mode,$(BACKEND_MODES),constraints/$(mode).sdc) \
 	    --settings THREADS=$(BACKEND_THREADS) ROUNDS=$(ECO_ROUNDS) HOLD_MARGIN="$(ECO_HOLD_MARGIN_PS)" \
 	        SHIFT_HOLD_MARGIN="$(ECO_SHIFT_HOLD_MARGIN_PS)" SETUP_MARGIN=$(ECO_SETUP_MARGIN_PS) \
 	        SETUP_REPAIR=$(ECO_SETUP_REPAIR_PS) \

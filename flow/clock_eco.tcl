@@ -334,10 +334,94 @@ if {$step eq "detours"} {
         backend_report clock_eco.txt [format "late branch net %s: %.1f um routed for %.1f um of pin span, routed again on m6 and m7" \
             $name [lindex $lengths 1] [lindex $lengths 0]]
     }
-    if {[dict size $late_nets] > 0} {
+
+    # far registers of slow leaves
+    # the hold eco gives a register clock pin over its slew limit at the typical corner a buffer of its own in
+    # series, which took two registers of group 3 19.5 ps later at ss after the balance (run signoff-27). here a
+    # leaf with a register clock pin over the trim's slew limit at tt has its far registers, those no nearer to
+    # its buffer than 10 um short of the nearest slow pin, driven by a copy of the leaf buffer, fed from the same
+    # net and placed at them, ahead of the balance that the next steps make
+    sta::set_cmd_scene [sta::find_scene tt]
+    sta::worst_slack_cmd max
+    set splits {}
+    foreach cell [lsort [dict keys $below_of]] {
+        set inst [$block findInst $cell]
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        lassign [[$inst findITerm Y] getAvgXY] found x0 y0
+        set sinks {}
+        set reach ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+            lappend sinks [list $iterm $distance]
+            set pin [get_pins [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+            if {[get_property $pin slew_max] > $slew_limit && ($reach eq "" || $distance < $reach)} {
+                set reach $distance
+            }
+        }
+        if {$reach eq ""} {
+            continue
+        }
+        set reach [expr {$reach - [ord::microns_to_dbu 10.0]}]
+        set far [lmap sink $sinks {expr {[lindex $sink 1] >= $reach ? [lindex $sink 0] : [continue]}}]
+        if {[llength $far] < [llength $sinks]} {
+            dict set splits $cell [list $far [ord::dbu_to_microns [expr {$reach + [ord::microns_to_dbu 10.0]}]]]
+        }
+    }
+    sta::set_cmd_scene [sta::find_scene ss]
+
+    if {[dict size $late_nets] > 0 || [dict size $splits] > 0} {
         start_route M6-M7
-        foreach name [dict keys $late_nets] {
+        set index 0
+        set renew [dict keys $late_nets]
+        dict for {cell split} $splits {
+            lassign $split far reach
+            set inst [$block findInst $cell]
+            set feed [[$inst findITerm A] getNet]
+            set leaf [[$inst findITerm Y] getNet]
+            set copy [odb::dbInst_create $block [$inst getMaster] clock_split_$index]
+            set net [odb::dbNet_create $block clock_split_net_$index]
+            $net setSigType CLOCK
+            [$copy findITerm A] connect $feed
+            [$copy findITerm Y] connect $net
+            set xs 0
+            set ys 0
+            foreach iterm $far {
+                lassign [$iterm getAvgXY] found x y
+                incr xs $x
+                incr ys $y
+                $iterm disconnect
+                $iterm connect $net
+            }
+            $copy setLocation [expr {$xs / [llength $far]}] [expr {$ys / [llength $far]}]
+            $copy setPlacementStatus PLACED
+            backend_report clock_eco.txt [format "slow leaf %s: %d of its registers, from %.1f um of its buffer, on a copy of it at (%.1f, %.1f) um" \
+                [$leaf getName] [llength $far] $reach \
+                [ord::dbu_to_microns [expr {$xs / [llength $far]}]] [ord::dbu_to_microns [expr {$ys / [llength $far]}]]]
+            lappend renew [$leaf getName] [$feed getName]
+            incr index
+        }
+        foreach name [lsort -unique $renew] {
             renew_net [$block findNet $name]
+        }
+        if {[dict size $splits] > 0} {
+            set locked {}
+            foreach inst [$block getInsts] {
+                if {[$inst getPlacementStatus] eq "PLACED" && ![string match clock_split_* [$inst getName]]} {
+                    $inst setPlacementStatus LOCKED
+                    lappend locked $inst
+                }
+            }
+            detailed_placement
+            foreach inst $locked {
+                $inst setPlacementStatus PLACED
+            }
         }
         finish_route detours
         dict for {name lengths} $late_nets {

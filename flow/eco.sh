@@ -4,7 +4,7 @@ set -e
 rounds=$1
 # a run can start at a later round from the database that the round before it kept
 round=${2:-1}
-export ECO_DB=$FLOW_DIR/5_2_clock.odb
+export ECO_DB=$FLOW_DIR/5_2_area.odb
 if [ $round -gt 1 ]; then
     export ECO_DB=$FLOW_DIR/5_3_eco_$((round - 1)).odb
 fi

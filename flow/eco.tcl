@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] backend_setup.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
 
 set round $::env(ECO_ROUND)
 # a later round whose route of its changed nets stopped is done again with the whole design routed, and so
@@ -243,7 +244,10 @@ dict for {pin slack} $setup {
         }
     }
 }
-if {[dict size $plan] == 0 && [dict size $slew_nets] == 0 && [dict size $signal_nets] == 0 && [dict size $late] == 0} {
+# the first round routes the whole design even with nothing to change: the area recovery ahead of it leaves the
+# nets of its changed cells with their old wires
+if {$round > 1 && [dict size $plan] == 0 && [dict size $slew_nets] == 0 && [dict size $signal_nets] == 0 && \
+        [dict size $late] == 0} {
     write_db $::env(ECO_OUT_DB)
     exit
 }
@@ -517,56 +521,8 @@ if {$whole} {
     set nets [lmap net [$block getNets] {expr {[$net getSigType] in {POWER GROUND} ? [continue] : $net}}]
     backend_report $report "$label: every signal wire taken up, [llength $nets] nets routed again"
 } else {
-    # wires that end on an m2 pin shape at a tile edge of the router's first pass
-    # the detailed route cuts its wires at the edges of its tiles of 7 gcells. where a kept wire on the m2
-    # shape of a pin (the scan-enable pin of the sdfh flops) ends at such an edge, the first pass of a route
-    # that starts from kept wires takes the pin into the tile beyond the edge, which holds none of the pin's
-    # access points, and stops (DRT-1231). those nets are routed again
-    set grid [lrange [[$block getGCellGrid] getGridX] 0 1]
-    set edge [expr {7 * ([lindex $grid 1] - [lindex $grid 0])}]
-    set m2 [[[ord::get_db] getTech] findLayer M2]
-    set m2_pins {}
-    foreach lib [[ord::get_db] getLibs] {
-        foreach master [$lib getMasters] {
-            foreach mterm [$master getMTerms] {
-                foreach mpin [$mterm getMPins] {
-                    foreach shape [$mpin getGeometry] {
-                        if {[$shape getTechLayer] eq $m2} {
-                            dict set m2_pins [$master getName]/[$mterm getName] 1
-                        }
-                    }
-                }
-            }
-        }
-    }
-    set cut {}
-    foreach net [$block getNets] {
-        set boxes {}
-        foreach iterm [$net getITerms] {
-            if {[dict exists $m2_pins [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]]} {
-                lappend boxes [$iterm getBBox]
-            }
-        }
-        if {[llength $boxes] == 0 || [$net getWire] eq "NULL" || $net in $nets} {
-            continue
-        }
-        set decoder [odb::dbWireDecoder]
-        $decoder begin [$net getWire]
-        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-            if {$op ni [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT] || [$decoder getLayer] ne $m2} {
-                continue
-            }
-            lassign [$decoder getPoint] x y
-            if {$x % $edge != 0} {
-                continue
-            }
-            foreach box $boxes {
-                if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-                    dict set cut [$net getName] [list $net $x $y]
-                }
-            }
-        }
-    }
+    # wires that end on an m2 pin shape at a tile edge of the router's first pass (eco_route.tcl)
+    set cut [tile_edge_nets $block $nets]
     dict for {name found} $cut {
         lassign $found net x y
         lappend nets $net
