@@ -98,6 +98,7 @@ proc swap {name side} {
         [lindex [get_lib_cells [[lindex [dict get $candidates $name] $side] getName]] 0]
 }
 set before [slack_ps max]
+set limits_before [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 dict for {name found} $candidates {
     swap $name 1
 }
@@ -130,6 +131,12 @@ while {1} {
         $pass [llength $late] $keep_ps [llength $slow] $slew_ps [llength $back] [dict size $candidates]]
 }
 set after [slack_ps max]
+# the weak cells have lower capacitance limits, which sign-off checks at every pin
+set limits [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+backend_report area_eco.txt "slew and capacitance limit violations at ss: [join $limits_before { and }] before, [join $limits { and }] after"
+if {[lindex $limits 0] > [lindex $limits_before 0] || [lindex $limits 1] > [lindex $limits_before 1]} {
+    error "the swaps add slew or capacitance limit violations"
+}
 dict for {name found} $candidates {
     swap $name 0
 }

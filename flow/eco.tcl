@@ -278,6 +278,8 @@ if {[dict size $late] > 0} {
     suppress_message STA 1010
     set_backend_rc
     set_dont_use [get_lib_cells $::env(FLOW_DONT_USE)]
+    # the area recovery's weak cells stay open to the repair, which only sizes up from them
+    unset_dont_use [get_lib_cells {*xp5_ASAP7_75t_* *xp33_ASAP7_75t_*}]
     set keep [concat [all_registers -cells] [get_cells -quiet hold*]]
     set_dont_touch $keep
 
