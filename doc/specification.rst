@@ -579,18 +579,25 @@ group means on the extracted wires, in three steps:
    again with the clock nets held to M6 and M7. Clock nets into the strip
    between the line-buffer rows went round the data nets on M4 and M5, up to
    2.2 times their pin span. In the same step, a leaf with a register clock
-   pin over 56 ps of slew at TT has its far registers, those no nearer to the
-   leaf buffer than 10 µm short of the nearest such pin, moved to a copy of
-   the leaf buffer, driven from the same net and placed at their centre. The
-   hold ECO would otherwise give those pins a buffer in series after the
-   balance: on run signoff-27 it took two registers of group 3 19.5 ps later
-   at SS.
+   pin over 56 ps of slew has its far registers, those no nearer to the leaf
+   buffer than 10 µm short of the nearest such pin, moved to a copy of the
+   leaf buffer, driven from the same net and placed at their centre. The
+   hold ECO would otherwise give pins over 58 ps at TT a buffer in series
+   after the balance: on run signoff-27 it took two registers of group 3
+   19.5 ps later at SS.
 2. Tree buffers above each group's earliest registers at SS go from SLVT to
    the LVT cell of the same size, in rounds, while every register below them
    stays at least 4 ps (2 ps at FF) short of the group's latest arrival and
    launches its functional paths with at least 10 ps of setup slack at SS. The footprint
    and the pins do not change, so no wire moves. A swap that takes a register
-   clock pin over 56 ps of slew at TT is undone.
+   clock pin over 56 ps of slew is undone.
+
+   Both slew tests read the timer's pin slew with the three corners loaded,
+   which is the largest over the corners whichever corner the session
+   selects, not the slew at TT that the scripts' comments name. On the routed
+   design of runs signoff-24 and signoff-25 it reads 65.7 ps where a session
+   at TT alone reads 63.2 ps, so the tests are stricter than the 58 ps at TT
+   of the hold ECO.
 3. Groups 0 to 2 each get a string of up to four ``BUFx2`` delay buffers, in
    LVT or SLVT, between their scan clock pin and their mux. The string for
    each group is chosen from the measured delay of one buffer of each kind so
@@ -906,9 +913,10 @@ back from the logic cells that have room in time:
   none is under.
 - Cells on clock nets or at ports, the hold, clock-ECO and scan-enable cells
   and cells with no timed functional path keep their masters.
-- The narrower cell keeps its origin, so no cell moves. The first round of
-  the hold ECO, which routes the whole design again, routes the changed
-  nets, and its timing of every mode and corner includes them.
+- The narrower cell keeps its origin, so no cell moves. The step routes the
+  whole design again from its global route, in which only the changed nets
+  differ, and the hold ECO that follows times every mode and corner with the
+  changed cells.
 
 Pins
 ~~~~

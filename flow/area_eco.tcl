@@ -166,18 +166,40 @@ dict for {name found} $candidates {
 }
 set nets [lsort -unique $nets]
 set area [expr {$area / double([$block getDbUnitsPerMicron]) ** 2}]
-backend_report area_eco.txt [format "changed cells: %d, %.1f um2 less, %d nets to be routed again; worst setup at ss %.1f ps before and %.1f ps after" \
+backend_report area_eco.txt [format "changed cells: %d, %.1f um2 less, %d nets changed; worst setup at ss %.1f ps before and %.1f ps after" \
     [dict size $candidates] $area [llength $nets] $before $after]
 foreach change [lsort [dict keys $count]] {
     backend_report area_eco.txt "  $change: [dict get $count $change]"
 }
 
 # wires
-# the hold eco's first round takes up every signal wire and routes the whole design again from its global route,
-# so the changed nets get their global route here and keep their old wires until then; the extraction that the
-# first round times with reads those wires, whose pins moved by a fraction of a cell width
+# every signal wire is taken up and the whole design routed again from its global route, in which only the
+# changed nets differ. with their old wires kept for the hold eco to route, the extraction of run signoff-29
+# found no wire on the 14,592 changed nets, and the eco's first round read 281 hold misses in func at ff for 10
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 global_route -end_incremental -allow_congestion
+set flow_dir $::env(FLOW_DIR)
+detailed_route -output_drc $flow_dir/reports/area_eco_violations.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+set antennas [check_antennas -report_file $flow_dir/reports/area_eco_antennas.txt]
+backend_report area_eco.txt "antenna violations $antennas"
+if {$antennas > 0} {
+    error "$antennas antenna violations"
+}
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
+set violations 0
+if {[file exists $flow_dir/reports/area_eco_violations.rpt]} {
+    set file [open $flow_dir/reports/area_eco_violations.rpt]
+    set violations [regexp -all -line {^violation type} [read $file]]
+    close $file
+}
+backend_report area_eco.txt "router violations $violations"
+if {$violations > 0} {
+    error "$violations router violations after the area eco route"
+}
 write_db $::env(AREA_OUT_DB)

@@ -244,10 +244,7 @@ dict for {pin slack} $setup {
         }
     }
 }
-# the first round routes the whole design even with nothing to change: the area recovery ahead of it leaves the
-# nets of its changed cells with their old wires
-if {$round > 1 && [dict size $plan] == 0 && [dict size $slew_nets] == 0 && [dict size $signal_nets] == 0 && \
-        [dict size $late] == 0} {
+if {[dict size $plan] == 0 && [dict size $slew_nets] == 0 && [dict size $signal_nets] == 0 && [dict size $late] == 0} {
     write_db $::env(ECO_OUT_DB)
     exit
 }
