@@ -7,8 +7,10 @@ across boundaries and corners, the clock and power plans, and the hazards of the
 design. Each finding below was shown with a failing case on the plan. The plan
 was corrected as listed, and *Zambezi-PCT specification* describes the
 corrected design. A second review of the corrected plan gave findings 12 to 16,
-and a review of the restated shift stagger (specification, section Test)
-gave findings 17 to 24.
+a review of the restated shift stagger (specification, section Test)
+gave findings 17 to 24, and reviews of the clock ECO and of the leaf split
+and the area recovery on the routed design gave findings 25 to 34 and 35 to
+51.
 
 .. list-table::
    :header-rows: 1
@@ -463,3 +465,160 @@ the routed design it starts from.
      - Hold-buffer area; ECO report
      - run signoff-27: 255 chains in the first round against 213 on signoff-26,
        3,137 hold cells (4.45%) against 3,080
+
+Review of the leaf split and the area recovery
+----------------------------------------------
+
+The leaf split of the clock ECO and the area recovery on the routed design
+(specification, sections Clocks and modes and Floorplan) were reviewed
+against the requirements and the plan alone, with the code of both steps and
+the figures of trial area-2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 35
+     - The pin slew that the split reads after selecting TT is the largest
+       over the three loaded corners, so the 56 ps test is made on another
+       corner's slew and can split the wrong leaves.
+     - medium
+     - Confirmed (trial clock-10): the reading is the same with any corner
+       selected, 65.7 ps where a session at TT alone reads 63.2 ps. The test
+       is stricter than named, and one leaf under 56 ps at TT was split as
+       well. The specification says so; a reading at TT alone is left for
+       the next change of the step.
+     - Hold ECO's clock-pin buffers
+     - text changed; signoff-30 split two leaves
+   * - 36
+     - A leaf whose nearest slow pin lies within 10 µm of its buffer has every
+       register counted as far, and is left without a split or a report line,
+       so the hold ECO's series buffer comes back.
+     - medium
+     - No change yet. The hold ECO reports every clock pin it buffers, which
+       shows the case.
+     - Hold ECO report
+     - no case on signoff-30: no clock pin buffered in any ECO round; open
+   * - 37
+     - Nothing times the slews again after the split and the later swaps, and
+       the hold ECO's full route changes the coupling, with 2 ps between 56
+       and 58 ps.
+     - medium
+     - The trim undoes a swap over 56 ps. The hold ECO's count of clock-pin
+       buffers shows what is left.
+     - Hold ECO report
+     - signoff-30: no clock pin buffered in any ECO round
+   * - 38
+     - Only buffers are split; a slow leaf below a clock gate or a mux keeps
+       its far registers.
+     - medium
+     - No change yet; the hold ECO still buffers such pins and reports them.
+     - Hold ECO report
+     - no case on signoff-30; open
+   * - 39
+     - The copy loads the feed net, which raises the slew at the parent
+       buffer and at every sibling leaf input, and nothing checks it.
+     - medium
+     - The sign-off command limits the clock slew at TT to 60 ps and every
+       pin's slew at every corner.
+     - Sign-off clocks and electrical
+     - signoff-30: clocks and electrical pass, clock slew 49.05 ps at TT
+   * - 40
+     - The near and far registers of a split leaf differ in clock arrival, by
+       different amounts at SS and FF, which shift and functional paths
+       between them take as skew.
+     - medium
+     - The arrivals are measured after the route, and the trim and the
+       strings balance the groups on them; hold is mended by the hold ECO.
+     - Shift-arrival report; sign-off slack
+     - signoff-30: slack passes, hold +1.2 ps; the copy's six registers are group 3's latest, 4.7 ps after the rest; open
+   * - 41
+     - A near register that drives a macro input clocks earlier and eats into
+       the macro clock lead.
+     - medium
+     - Neither split leaf drives a macro; the clock report measures the lead
+       at FF on the final layout.
+     - Own clock report
+     - signoff-30: worst lead -49.1 ps
+   * - 42
+     - The lock before the copy's legalization takes every placed cell,
+       fillers too, so the copy may find no site, or land off its centre.
+     - medium
+     - The route of the step removes the fillers before the copies are
+       placed. The copies moved 1.8 and 0.2 µm (trial clock-10).
+     - Placement check; router violations
+     - no fault; clock-10 and signoff-30 route with 0 violations
+   * - 43
+     - The new net of a copy is not renewed, so it may be left without a
+       wire.
+     - high
+     - No fault: the incremental global route takes up new nets. Both
+       ``clock_split_net`` nets have wires after the route (trial clock-10).
+     - Database read; arrivals of every register
+     - no fault
+   * - 44
+     - The report line gives the distance of the nearest slow pin, while the
+       moved registers start 10 µm nearer.
+     - low
+     - No change yet; the rule is stated in the specification.
+     - Clock ECO report
+     - open
+   * - 45
+     - The platform bars the weak cells for their pin access, and thousands
+       of them meet the detailed router first in a whole route.
+     - medium
+     - The step routes the whole design itself and fails on any router
+       violation; DRC runs on the final layout.
+     - Router violations; sign-off DRC
+     - signoff-30: 0 router violations after every route; DRC passes
+   * - 46
+     - With the bar back on in the hold ECO, its setup repair may find no
+       larger cell for a weak one.
+     - medium
+     - The repair session lifts the bar on the ``xp33`` and ``xp5`` cells,
+       from which it only sizes up (commit 61c578d).
+     - Hold ECO report
+     - fixed
+   * - 47
+     - Hold is not timed by the step; drivers of changed cells speed up, and
+       the smaller cell area raises the hold-cell share.
+     - medium
+     - The hold ECO times every mode and corner after the step; the share is
+       measured on the final layout.
+     - Hold-buffer area; sign-off slack
+     - signoff-30: 292 first-round chains against 254 on signoff-28; 3,160 hold cells, 4.64%
+   * - 48
+     - Slew is checked at the changed cell's output only, capacitance not at
+       all, while sign-off checks every pin.
+     - medium
+     - The step fails on any new slew or capacitance limit violation at SS
+       (commit 61c578d).
+     - Area ECO report; sign-off electrical
+     - signoff-30: 0 and 0 at SS; electrical passes
+   * - 49
+     - The area taken back is measured before the hold ECO, whose cells and
+       the split's copies come after, against a margin of 41 µm².
+     - medium
+     - The utilization is measured on the final layout.
+     - Own utilization check
+     - signoff-30: 55.7% final
+   * - 50
+     - Cells go back every other one in the order of the list, not by the area
+       they give.
+     - low
+     - No change yet.
+     - Area ECO report
+     - open
+   * - 51
+     - A comment put the weak XOR at one to two thirds of the smallest
+       allowed width; it is 82%.
+     - low
+     - The comment was taken out before commit 993bba2.
+     - none needed
+     - fixed

@@ -896,7 +896,7 @@ these densities, cells over the area of the quarter free of macros:
 Utilization of the L is 52% at the floorplan and at most 56% on the final
 layout. The clock trees, the hold cells, the timing-driven placement's buffers
 and the port buffers add about 920 µm² after the floorplan, which left runs
-signoff-25 to signoff-27 at 57.1%, 190 µm² over the bound. An area recovery
+signoff-25 to signoff-28 at 57.1%, 190 µm² over the bound. An area recovery
 on the routed design, after the clock ECO and ahead of the hold ECO, takes it
 back from the logic cells that have room in time:
 
@@ -917,6 +917,10 @@ back from the logic cells that have room in time:
   whole design again from its global route, in which only the changed nets
   differ, and the hold ECO that follows times every mode and corner with the
   changed cells.
+
+On run signoff-30 the step changed 6,992 cells and took back 238.9 µm², with
+the worst functional setup at SS going from 8.5 to 13.7 ps, and the final
+layout is at 55.7% of the L.
 
 Pins
 ~~~~

@@ -832,6 +832,96 @@ without taps and macros. A dash means the stage did not produce the figure.
      - 0 router violations
      - -
      - :doc:`closure_classes`
+   * - signoff-28
+     - c4fcb9e, clean checkout, stages to detailed route from signoff-27, 8 threads
+     - sign-off; SIGNOFF PASS, 27 passed; SS gaps 200.8, 204.0, 204.7 ps, span 913.1 ps; FF passes; utilization 57.1%
+     - +12.3
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 6,832.9
+     - :doc:`closure_classes`
+   * - area-1
+     - before 993bba2, clock-ECO database of signoff-27, 4 threads
+     - area recovery, one pass: 4,561 cells, 147.8 µm²; route of the changed nets stopped
+     - +13.6 (func SS, before the route)
+     - -
+     - -
+     - -
+     - 19,699 in the second iteration
+     - -
+     - :doc:`closure_classes`
+   * - area-2
+     - 993bba2 without the route, clock-ECO database of signoff-27, 2 threads
+     - area recovery: 6,814 cells, 231.0 µm² (kept slack 40 ps); 6,680 cells, 226.6 µm² (30 ps)
+     - +18.6 (func SS, before the route)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`closure_classes`
+   * - area-3
+     - 61c578d without the route, clock-ECO database of signoff-27, 2 threads
+     - area recovery with the limit check: 0 slew and 0 capacitance violations at SS before and after
+     - +18.6 (func SS, before the route)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`closure_classes`
+   * - clock-10
+     - 993bba2, routed design of signoff-24 and signoff-25, 4 threads
+     - clock ECO with the leaf split (2 leaves); SS gaps 201.4, 202.7, 207.6 ps, span 894.6 ps, ahead of the hold ECO
+     - -
+     - -
+     - -
+     - -
+     - 0 router violations
+     - -
+     - :doc:`closure_classes`
+   * - clock-11
+     - 993bba2 with every late branch routed again (10 ps, ratio 1.0), routed design of signoff-24 and signoff-25, 4 threads
+     - clock ECO; group 2 window 64.4 ps after the swaps; SS gaps 212.1, 197.8, 198.3 ps after the strings; not taken
+     - -
+     - -
+     - -
+     - -
+     - 0 router violations
+     - -
+     - :doc:`closure_classes`
+   * - signoff-29
+     - 993bba2 (61c578d from the area recovery), clean checkout, stages to detailed route from signoff-28, 8 threads
+     - hold ECO round 1 on an extraction without the changed nets (992 chains); stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`closure_classes`
+   * - signoff-30
+     - 5053125, clean checkout, stages to the clock ECO from signoff-29, 8 threads
+     - sign-off; SIGNOFF PASS, 27 passed; utilization 55.7%; SS gaps 199.8, 203.9, 210.5 ps, span 895.6 ps, spread 80.3 ps; FF passes
+     - +10.8
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 6,595.3
+     - :doc:`closure_classes`
+   * - tune-1 to tune-3
+     - 5053125, final database of signoff-30, 4 threads
+     - shift arrivals with string and copy cells replaced in place, no route; best SS spread 75.2 ps; not made
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`closure_classes`
    * - eco-7
      - 1675867 and 342bde4 (round 2), e1998ac (round 3), first-round database of signoff-23, 4 threads
      - hold ECO from round 2; its route stopped (DRT-1231) and the round was routed again whole

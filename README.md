@@ -87,35 +87,42 @@ the run records are in `runs/`.
 The macro figures rest on the fakeregfile typical-only Liberty view derated 10%,
 so every timing, power and drop figure that includes a macro is an estimate.
 
-Two later layouts were run to sign-off and are not released
-(`runs/closure_classes.rst`, sections Run signoff-26 and Run signoff-27). Run signoff-26 took the routed
-design of runs signoff-24 and signoff-25 through the hold ECO of commit 760c9b0,
-in a clean checkout on 8 threads: SIGNOFF PASS, 27 passed, with better setup
-and clock slew than release 1.1 but worse hold and shift span. Run signoff-27
-added the clock ECO on the routed design (commit 8bd06d6, launch-slack gate at
-20 ps, in a clean checkout on 8 threads from the same routed design): the
-shift-arrival report passes at FF for the first time, but the layout failed
-sign-off on one hold endpoint (-1.2 ps in func and capture at FF), which a
-fourth ECO round mends (trial eco-10).
+Later layouts were run to sign-off and are not released
+(`runs/closure_classes.rst`, sections Run signoff-26 to Run signoff-30). Run
+signoff-26 took the routed design of runs signoff-24 and signoff-25 through
+the hold ECO of commit 760c9b0: SIGNOFF PASS, with better setup and clock slew
+than release 1.1 but worse hold and shift span. Runs signoff-27 and
+signoff-28 added the clock ECO on the routed design (commits 8bd06d6 and
+c4fcb9e). Run signoff-30 added the split of slow clock leaves in the clock ECO
+and the area recovery on the routed design (commit 5053125, in a clean
+checkout on 8 threads, with the stages up to the clock ECO of run signoff-29
+copied in by content): SIGNOFF PASS, 27 passed, and every own check passes but the shift arrivals at SS. The utilization of the L and the span of
+the shift arrivals now meet their bounds at SS and FF. The gap from group 0 to
+group 1 misses by 0.2 ps at SS, and the spread is 80.3 ps at SS against 75.
+Its setup and hold slack are smaller than release 1.1's, so release 1.1
+stays the release.
 
-| Figure | Release 1.1 (signoff-21) | signoff-26 | signoff-27 |
-|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (slack) |
-| Setup, worst | +13.7 ps | +17.5 ps (func SS) | +4.9 ps (func SS) |
-| Hold, worst | +2.7 ps | +1.8 ps (func and capture FF) | -1.2 ps (func and capture FF) |
-| Clock slew at TT | 56.07 ps | 54.41 ps | 53.68 ps |
-| Hold cells | 3,622 (4.46%) | 3,080 (4.39%) | 3,137 (4.45%) |
-| Cell area | 7,038 µm² | 6,827.8 µm² | 6,832.1 µm² |
-| Utilization of the L | 58.3% | 57.1% | 57.1% |
-| Shift arrivals at SS: gaps; span; spread | 210.7, 191.8, 212.2; 966.0; 141.0 ps | 214.5, 196.9, 216.0; 977.3; 152.3 ps | 203.6, 199.3, 203.1; 914.1; 99.8 ps |
-| Shift arrivals at FF: span; spread | 921.8; 99.0 ps | 935.9; 110.9 ps | 893.6; 73.8 ps (pass) |
+| Figure | Release 1.1 (signoff-21) | signoff-27 | signoff-28 | signoff-30 |
+|---|---|---|---|---|
+| Sign-off command | SIGNOFF PASS | SIGNOFF FAIL (slack) | SIGNOFF PASS | SIGNOFF PASS |
+| Setup, worst | +13.7 ps | +4.9 ps (func SS) | +12.3 ps (func SS) | +10.8 ps (func SS) |
+| Hold, worst | +2.7 ps | -1.2 ps (func and capture FF) | +1.1 ps (func and capture FF) | +1.2 ps (func and capture FF) |
+| Clock slew at TT | 56.07 ps | 53.68 ps | 54.37 ps | 49.05 ps |
+| Hold cells | 3,622 (4.46%) | 3,137 (4.45%) | 3,145 (4.46%) | 3,160 (4.64%) |
+| Cell area | 7,038 µm² | 6,832.1 µm² | 6,832.9 µm² | 6,595.3 µm² |
+| Utilization of the L | 58.3% | 57.1% | 57.1% | 55.7% (pass) |
+| Shift arrivals at SS: gaps; span; spread | 210.7, 191.8, 212.2; 966.0; 141.0 ps | 203.6, 199.3, 203.1; 914.1; 99.8 ps | 200.8, 204.0, 204.7; 913.1; 97.0 ps | 199.8, 203.9, 210.5; 895.6; 80.3 ps |
+| Shift arrivals at FF: span; spread | 921.8; 99.0 ps | 893.6; 73.8 ps (pass) | 894.0; 73.4 ps (pass) | 883.5; 62.5 ps (pass) |
+| Macro clock lead at FF, worst | -49.5 ps | -54.3 ps | -56.3 ps | -49.1 ps |
 
 ## What is closed and what is open
 
 The layout of run signoff-21 is signed off and released as release 1.1: the
 sign-off command gives SIGNOFF PASS, with its release bars too (29 passed),
 and `make views` wrote the hand-off views from it (`runs/release_1_1.rst`).
-Two of the project's own checks still fail on it (below). Release 1.0, the
+Two of the project's own checks fail on it, the shift arrivals and the
+utilization of the L; the flow of HEAD meets the utilization (run
+signoff-30). Release 1.0, the
 layout of run signoff-12, is superseded.
 
 Closed: the RTL of every unit at full size, frozen at commit 5a7e441; the
@@ -134,30 +141,28 @@ RTL freeze is declared at commit 5a7e441. Later RTL changes need a reason from
 a report, a review finding or a failing test. None of the misses below calls
 for one: each is a matter of the flow or the floorplan.
 
-Open (the first two are listed in `signoff/pending` with their figures):
+Open (the first is listed in `signoff/pending` with its figures):
 
 - The shift-group arrivals miss at SS. On release 1.1 the gap from group 1
   to group 2 is 191.8 ps and the span 966.0 ps (921.8 ps at FF). The clock ECO
   on the routed design (specification, section Clocks and modes) routes the
-  detoured clock nets of late branches again on M6 and M7, slows early
-  branches by taking tree buffers to LVT in place, and matches the group
-  means with delay strings on the scan clocks of groups 0 to 2. On run
-  signoff-27 it took the SS windows from 73.9, 74.9, 78.7 and 124.8 ps to
-  67.0, 68.0, 79.3 and 71.6 ps and the span to 894.6 ps ahead of the hold ECO;
-  the final database passes at FF and misses at SS with a gap of 199.3 ps and
-  a span of 914.1 ps. Group 2's early ingress branches were left alone by a
-  gate of 20 ps of launch slack, and the hold ECO's clock-slew buffer below
-  `clknet_4_5_0_clk_back_regs` took two registers of group 3 19.5 ps later.
-  The flow of HEAD takes the gate at 10 ps (trial clock-9: gaps of at least
-  201.4 ps and a span of 891.8 ps ahead of the hold ECO) and four ECO rounds,
-  and has not been through a sign-off run. The spread, which the report holds
-  to 75 ps, is 99.8 ps at SS on signoff-27 and 77.9 ps in clock-9.
-- Utilization of the L is 57.1% on signoff-25 to signoff-27 and 58.3% on
-  release 1.1 (at most 56%). Of the 924 µm² that the cells of signoff-25 grew
-  after the floorplan, the clock trees take 352.9, the hold cells 303.0
-  (3,121), the timing-driven placement's buffers 180.8, the port buffers 136.3,
-  the `scan_en` tree 32.3 and later slew buffers 33.9. 56% needs 190 µm² less,
-  and no single class holds it.
+  detoured clock nets of late branches again on M6 and M7, gives the far
+  registers of slow leaves a copy of their leaf buffer, slows early branches
+  by taking tree buffers to LVT in place, and matches the group means with
+  delay strings on the scan clocks of groups 0 to 2. On run signoff-30 the
+  report passes at FF and, at SS, meets the span (895.6 ps) and two of the
+  gaps (203.9 and 210.5 ps). The gap from group 0 to group 1 is 199.8 ps, and
+  the spread, which the report holds to 75 ps, is 80.3 ps with windows of
+  69.4, 67.2, 72.1 and 72.6 ps. Routing every late branch on M6 and M7
+  narrowed group 2's window by 8.0 ps in trial clock-11, whose delay strings
+  then came out of their route 4.9 ps short of their prediction. Replacing
+  the string cells of groups 1 and 2 in place on signoff-30 would give gaps
+  of at least 202.8 ps and a spread of 75.2 ps (trials tune-1 to tune-3,
+  timed without a route), so narrower windows are still needed.
+- Utilization of the L meets its bound on run signoff-30 (55.7%, at most
+  56%), through the area recovery on the routed design (specification,
+  section Floorplan), which took 238.9 µm² back from 6,992 logic cells.
+  Release 1.1 stays at 58.3%.
 - The bench catches every mutant of the sign-off draw and 29 of 30 and 20 of
   20 of a second draw (seed 2, run mutants-2). The one survivor,
   `u_consumer_log.rd_done` stuck at 1, brings forward the completion of a
@@ -171,7 +176,9 @@ whose route stops with the whole design routed, repairs setup by upsizing,
 routes again the kept wires that caused the DRT-1231 stops, and is signed off
 on run signoff-26; the shift stagger is restated in the specification with its
 review (findings 17 to 24 of the design review); the clock ECO on the routed
-design is in the flow with its review (findings 25 to 34); the committed chain
+design is in the flow with its review (findings 25 to 34); the clock ECO
+splits slow leaves and an area recovery on the routed design runs ahead of the
+hold ECO, with their review (findings 35 to 51); the committed chain
 description follows the chains of signoff-25, which the flow of HEAD still
 rebuilds up to detailed route.
 
@@ -189,10 +196,11 @@ the views check on faulty copies of a LEF and a Liberty model.
 | `make test` | CI, about 12 minutes |
 | `make model` | The Murphi models (Debian package `rumur`), outside CI, about 6 minutes |
 | `make -f flow/flow.mk flow` | Synthesis to placement with reports and picture, about 10 minutes on 8 threads |
-| `make finish` | Clock tree, timing repair, routing, the clock ECO, the hold ECO, fill, GDS, final netlist and parasitics, reports and picture, on 8 threads: placement 4 minutes, the tree and its repair 13, global route with its setup repair 55, the hold stage 4, detailed route 28 (run signoff-15), the hold ECO 34 (run signoff-18) |
+| `make finish` | Clock tree, timing repair, routing, the clock ECO, the area recovery, the hold ECO, fill, GDS, final netlist and parasitics, reports and picture, on 8 threads: placement 4 minutes, the tree and its repair 13, global route with its setup repair 55, the hold stage 4, detailed route 28 (run signoff-15), the hold ECO 34 (run signoff-18) |
 | `make signoff` | `make finish`, the full sign-off run and the project's own checks; after the ECO about 45 minutes with `SIGNOFF_JOBS=6` (run signoff-21); `SIGNOFF_RECORD=1` renews `runs/signoff.csv` |
 | `make release` | `make signoff`, then `make views` on the same layout |
 | `make clock-eco` | The clock ECO on the routed design, part of `make finish`, ahead of the hold ECO: detoured clock nets above late registers routed again on M6 and M7, early branches slowed by taking tree buffers to LVT in place, and delay strings on the scan clocks of groups 0 to 2 that match the group means (specification, section Clocks and modes; `runs/closure_classes.rst`, section Clock ECO on the routed design); 25 minutes on 8 threads (run signoff-27) |
+| `make area-eco` | The area recovery on the routed design, part of `make finish`, between the clock ECO and the hold ECO: logic cells with 50 ps of setup slack at SS go to the smallest cell of their function while every path through them keeps 40 ps and their slew stays under 120 ps, and the whole design is routed again (specification, section Floorplan); 22.5 minutes on 8 threads (run signoff-30) |
 | `make eco` | The hold ECO on the routed design, part of `make finish`: endpoint slacks of every mode and corner with the sign-off constraints, delay cells at the pins, buffers for clock pins near the clock slew limit and for pins over 300 ps of slew, setup repair by upsizing, four rounds and a closing timing (`runs/closure_classes.rst`, runs eco-6, signoff-19, signoff-20, eco-7 to eco-10 and signoff-27) |
 | `make func-ir func-ir-negative` | The functional drop with every macro at its specified power, on the sign-off run's instance power; the second gives it an unreadable power report, on which it must fail |
 | `make clock-report-negative` | The clock report on the routed design with one macro clock buffer derated eight times, which must fail |
