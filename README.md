@@ -94,13 +94,16 @@ the hold ECO of commit 760c9b0: SIGNOFF PASS, with better setup and clock slew
 than release 1.1 but worse hold and shift span. Runs signoff-27 and
 signoff-28 added the clock ECO on the routed design (commits 8bd06d6 and
 c4fcb9e). Run signoff-30 added the split of slow clock leaves in the clock ECO
-and the area recovery on the routed design (commit 5053125, in a clean
-checkout on 8 threads, with the stages up to the clock ECO of run signoff-29
-copied in by content): SIGNOFF PASS, 27 passed, and every own check passes but the shift arrivals at SS. The utilization of the L and the span of
-the shift arrivals now meet their bounds at SS and FF. The gap from group 0 to
-group 1 misses by 0.2 ps at SS, and the spread is 80.3 ps at SS against 75.
-Its setup and hold slack are smaller than release 1.1's, so release 1.1
-stays the release.
+and the area recovery on the routed design (commit 5053125, whose flow inputs
+HEAD keeps, in a clean checkout on 8 threads, with the stages up to the clock
+ECO of run signoff-29 copied in by content). The sign-off command said
+SIGNOFF PASS, 27 passed, and every own check passes but the shift arrivals at
+SS. `make signoff` ended with exit code 2 there, since the utilization check
+passed while its row was still in `signoff/pending`; the row is gone. The
+utilization of the L now meets its bound, and the span of the shift arrivals
+meets 900 ps at SS and FF. At SS the gap from group 0 to group 1 misses by
+0.2 ps and the spread is 80.3 ps against 75. The setup and hold slack of
+signoff-30 are smaller than release 1.1's, so release 1.1 stays the release.
 
 | Figure | Release 1.1 (signoff-21) | signoff-27 | signoff-28 | signoff-30 |
 |---|---|---|---|---|
