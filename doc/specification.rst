@@ -906,11 +906,13 @@ back from the logic cells that have room in time:
   NOR2, NAND3 and NOR3 to xp33, the other inverting gates of drive 1 to xp5,
   the non-inverting gates of drive 2 to drive 1, and buffers and inverters to
   drive 2 and drive 1. The platform bars the weak cells (``*xp*``) from
-  synthesis and timing repair, and the bar is lifted for this step alone.
+  synthesis and timing repair. The bar is lifted for this step, and for the
+  hold ECO's setup repair, which only sizes up from such a cell.
 - A changed cell goes back while a path through it has less than 40 ps of
   slack at SS or its output slew is over 120 ps at SS. The cells of one path
   share its slack, so each pass takes back every other one of them, until
-  none is under.
+  none is under. The weak cells have lower capacitance limits, and the step
+  fails if the swaps add any slew or capacitance limit violation at SS.
 - Cells on clock nets or at ports, the hold, clock-ECO and scan-enable cells
   and cells with no timed functional path keep their masters.
 - The narrower cell keeps its origin, so no cell moves. The step routes the
