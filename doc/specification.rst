@@ -605,6 +605,34 @@ group means on the extracted wires, in three steps:
    choices the spread. It lies on the
    scan clock only, so the functional clocks do not pass through it.
 
+The area recovery and the hold ECO route the design again after the clock
+ECO, which took 1.6 ps from the gap between groups 0 and 1 at SS (run
+signoff-30 against trial clock-10). A shift trim after the hold ECO therefore
+chooses the cells between each scan clock pin and its muxes again, on the
+extraction of the final wires. Each cell of the strings of groups 0 to 2
+tries ``BUFx2``, ``BUFx3`` and ``HB1xp67`` in LVT and in SLVT, and the
+``scan_clk3`` port buffer of group 3 tries ``BUFx3``, ``BUFx4f``, ``BUFx6f``,
+``BUFx8``, ``BUFx10`` and ``BUFx12f`` in SLVT, in place. Each group's band
+(its earliest and latest arrival from its own edge, at SS and FF) is timed
+for every choice of its own cells on the old wires, where no cell moves
+another group. The stage keeps the choice whose worst gap, span or spread at
+either corner has the most room against 200, 900 and 75 ps, and among
+choices within 0.05 ps of it on the same side of zero, the fewest changed
+cells. The changed cells keep their place, or move by a site where a wider
+cell does not fit, and only their nets and wires that end on a pin's M2
+shape at a router tile edge are routed again.
+
+The trimmed layout is kept only if, on a new extraction, the room is larger
+than before, no slew or capacitance limit violation is added at SS and FF,
+and no worst setup or hold slack of any mode and corner drops below zero or
+below its value before the trim. Otherwise, and where the route stops or
+leaves a violation, the hold ECO's database stands unchanged, since a route
+of the whole design would move functional slacks that no later stage mends.
+The finer steps are needed because the spread leaves little room. With the
+window of group 3 at 72.6 ps (run signoff-30), the other three bands may
+reach 2.4 ps past it in all, below and above, and a string's ``BUFx2`` moves
+its group by 3 ps between LVT and SLVT (trials tune-4 and tune-5).
+
 A register group with an enable is clocked through ``pct_clock_gate``. The
 gate is open when its enable or its domain's synchronized reset is high, so
 gated registers take their synchronous reset. ``scan_en`` is its test enable,

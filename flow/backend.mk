@@ -48,6 +48,14 @@ ECO_CLOCK_BUFFER ?= BUFx4f_ASAP7_75t_SL
 # read the worst of them 2.4 ps above sign-off
 ECO_SLEW_PS ?= 300
 ECO_SLEW_BUFFER ?= BUFx4f_ASAP7_75t_L
+# the shift trim after the hold eco: the masters tried in place for each cell of the delay strings of groups 0
+# to 2 and for group 3's scan_clk3 port buffer. in trials tune-4 and tune-5 on the final wires of run signoff-30 a
+# hb1xp67 in lvt moved group 2 by 5.1 to 6.2 ps against its bufx2 in lvt, and a bufx6f in slvt moved group 3 by
+# -3.3 to -4.4 ps against the bufx12f in slvt (specification, section Clocks and modes)
+TRIM_STRING_CELLS ?= BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL HB1xp67_ASAP7_75t_L \
+    HB1xp67_ASAP7_75t_SL
+TRIM_PORT_CELLS ?= BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
+    BUFx12f_ASAP7_75t_SL
 BACKEND_ENV = $(FLOW_ENV) FLOW_THREADS=$(BACKEND_THREADS) FLOW_GRT_SETUP_MARGIN_PS=$(GRT_SETUP_MARGIN_PS) \
     FLOW_GRT_HOLD_MARGIN_PS=$(GRT_HOLD_MARGIN_PS) FLOW_GRT_HOLD_BUFFER_PCT=$(GRT_HOLD_BUFFER_PCT) FLOW_GRT_BUFFER_PCT=$(GRT_BUFFER_PCT) \
     FLOW_ECO_HOLD_MARGIN_PS="$(ECO_HOLD_MARGIN_PS)" FLOW_ECO_SHIFT_HOLD_MARGIN_PS="$(ECO_SHIFT_HOLD_MARGIN_PS)" \
@@ -56,7 +64,8 @@ BACKEND_ENV = $(FLOW_ENV) FLOW_THREADS=$(BACKEND_THREADS) FLOW_GRT_SETUP_MARGIN_
     FLOW_AREA_CANDIDATE_PS=$(AREA_CANDIDATE_PS) FLOW_AREA_KEEP_PS=$(AREA_KEEP_PS) FLOW_AREA_SLEW_PS=$(AREA_SLEW_PS) \
     FLOW_ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) FLOW_ECO_SETUP_REPAIR_PS=$(ECO_SETUP_REPAIR_PS) \
     FLOW_ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) \
-    FLOW_ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) FLOW_ECO_SLEW_PS=$(ECO_SLEW_PS) FLOW_ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER)
+    FLOW_ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) FLOW_ECO_SLEW_PS=$(ECO_SLEW_PS) FLOW_ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) \
+    FLOW_TRIM_STRING_CELLS="$(TRIM_STRING_CELLS)" FLOW_TRIM_PORT_CELLS="$(TRIM_PORT_CELLS)"
 BACKEND_OPENROAD = $(FLOW_OPENROAD) -no_init -no_splash -exit -threads $(BACKEND_THREADS)
 BACKEND_SETUP := flow/backend_setup.tcl $(FLOW_CELL_LIBS) $(FLOW_MACRO_LIBS)
 BACKEND_MODES := func shift capture
@@ -68,7 +77,7 @@ BACKEND_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
     $(foreach macro,$(FLOW_MACROS),$(FLOW_PLATFORM)/lef/$(macro).lef)
 BACKEND_GDS := $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-.PHONY: cts-tree cts route-global-setup route-global route clock-eco area-eco eco finish finish-views backend-reports backend-image
+.PHONY: cts-tree cts route-global-setup route-global route clock-eco area-eco eco shift-trim finish finish-views backend-reports backend-image
 
 cts-tree: flow-place
 	@$(FLOW_STAMP) --stage cts --stamp $(FLOW_DIR)/4_0_tree.stamp --log $(FLOW_DIR)/logs/4_0_tree.log \
@@ -144,11 +153,21 @@ eco: area-eco
 	    -- $(BACKEND_ENV) sh flow/eco.sh $(ECO_ROUNDS)
 	@cat $(FLOW_DIR)/reports/eco.txt
 
-finish: eco backend-reports backend-image
+shift-trim: eco
+	@$(FLOW_STAMP) --stage shift-trim --stamp $(FLOW_DIR)/5_4_trim.stamp --log $(FLOW_DIR)/logs/5_4_trim.log \
+	    --inputs $(FLOW_DIR)/5_3_eco.odb $(BACKEND_SETUP) flow/shift_trim.sh flow/shift_trim.tcl flow/shift_groups.tcl \
+	        scripts/clock_groups.tcl flow/eco_slack.tcl constraints/func.sdc constraints/capture.sdc \
+	        flow/eco_extract.tcl flow/eco_route.tcl flow/shift_sdc.tcl constraints/shift.sdc \
+	    --settings THREADS=$(BACKEND_THREADS) STRING_CELLS="$(TRIM_STRING_CELLS)" PORT_CELLS="$(TRIM_PORT_CELLS)" \
+	    --outputs $(FLOW_DIR)/5_4_trim.odb \
+	    -- $(BACKEND_ENV) sh flow/shift_trim.sh
+	@cat $(FLOW_DIR)/reports/shift_trim.txt
 
-finish-views: eco
+finish: shift-trim backend-reports backend-image
+
+finish-views: shift-trim
 	@$(FLOW_STAMP) --stage finish --stamp $(FLOW_DIR)/6_final.stamp --log $(FLOW_DIR)/logs/6_finish.log \
-	    --inputs $(FLOW_DIR)/5_3_eco.odb flow/backend_setup.tcl flow/finish.tcl scripts/stream_gds.py \
+	    --inputs $(FLOW_DIR)/5_4_trim.odb flow/backend_setup.tcl flow/finish.tcl scripts/stream_gds.py \
 	    --outputs $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v \
 	        $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.gds \
 	    -- sh -c '$(BACKEND_ENV) $(BACKEND_OPENROAD) flow/finish.tcl && \

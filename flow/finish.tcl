@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] backend_setup.tcl]
 
 read_physical_views
-read_db $flow_dir/5_3_eco.odb
+read_db $flow_dir/5_4_trim.odb
 
 # net names
 # synthesis names the constant net of the tied-low scan outputs after scan_out[0], and the chain stitch then
