@@ -10,7 +10,7 @@ corrected design. A second review of the corrected plan gave findings 12 to 16,
 a review of the restated shift stagger (specification, section Test)
 gave findings 17 to 24, and reviews of the clock ECO and of the leaf split
 and the area recovery on the routed design gave findings 25 to 34 and 35 to
-51.
+51, and a review of the shift trim after the hold ECO gave findings 52 to 67.
 
 .. list-table::
    :header-rows: 1
@@ -620,5 +620,152 @@ the figures of trial area-2.
        allowed width; it is 82%.
      - low
      - The comment was taken out before commit 993bba2.
+     - none needed
+     - fixed
+
+Review of the shift trim
+------------------------
+
+The shift trim after the hold ECO (specification, section Clocks and modes)
+was reviewed against the requirements and the plan alone, with the code of
+the stage before its commit, the hold ECO and the shift-arrival report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 52
+     - A route of the changed nets that stops is done again with the whole
+       design, after the hold ECO, and the stage times only shift, so a func
+       or capture hold miss could pass to sign-off.
+     - high
+     - A stopped route keeps the hold ECO's database. Every mode and corner
+       is timed before and after the trim in the hold ECO's slack sessions,
+       and the trim is not kept where a worst slack drops below zero or
+       below its value before.
+     - Shift trim report; sign-off slack
+     - fixed in f651882
+   * - 53
+     - The choice rests on a prediction on the old wires, and nothing
+       compares the room after the route with the room before, so the stage
+       can leave less room than it found.
+     - medium
+     - The trim is kept only if the room after the route is larger than
+       before.
+     - Shift trim report
+     - fixed in f651882
+   * - 54
+     - The room is rounded to 0.1 ps before the tie-break, so a choice at
+       -0.04 ps can win over one at +0.04 ps with more changes.
+     - medium
+     - Choices within 0.05 ps of each other count as equal only on the same
+       side of zero.
+     - Shift trim report
+     - fixed in f651882
+   * - 55
+     - The search grows as the sixth power of a string's length; the clock
+       ECO allows strings of four cells.
+     - low
+     - The stage fails where a group has over 64 choices, that is a string
+       of three cells or more. No string is longer than two cells on
+       signoff-30.
+     - Shift trim report
+     - open: longer strings stop the stage
+   * - 56
+     - The stage walks the trees forward through buffers and gates only,
+       while the shift-arrival report walks back from every flop, through
+       inverters too, and fails on a flop that no mux reaches.
+     - medium
+     - The stage uses the report's walk (``scripts/clock_groups.tcl``).
+     - Shift trim report
+     - fixed in f651882
+   * - 57
+     - A register reached by another group's scan clock, or with an arrival
+       at one corner only, passes the band.
+     - medium
+     - The band fails on any clock but the group's own and on a missing
+       early or late arrival at SS or FF.
+     - Shift trim report
+     - fixed in f651882
+   * - 58
+     - A string cell of another name, or a buffer added on a scan clock net,
+       leaves the walk early and the stage trims part of a string.
+     - medium
+     - The walk must reach the group's own scan clock port through
+       ``scan_delay_*`` cells, or the ``scan_clk3`` port buffer, only.
+     - Shift trim report
+     - fixed in f651882
+   * - 59
+     - Nothing checks slew or capacitance after the swaps, and
+       ``HB1xp67`` is a weak cell driving a clock path.
+     - medium
+     - The trim is not kept where the slew or capacitance limit violations
+       at SS and FF grow. The clock slew at TT is left to sign-off.
+     - Shift trim report; sign-off electrical and clocks
+     - fixed in f651882 for SS and FF
+   * - 60
+     - The string nets may not be of the clock type, so the clock layers of
+       the route would not apply to them.
+     - low
+     - No fault: the ten nets of the strings and the port buffer are of
+       the clock type on the database of trial trim-1, where they reach M1
+       to M3 only at their pins. The stage does not check it.
+     - Database read
+     - no fault on trim-1
+   * - 61
+     - The specification named the port buffer masters as a range that
+       includes cells the stage does not try.
+     - low
+     - The specification names the six masters.
+     - none needed
+     - fixed
+   * - 62
+     - The specification said no cell moves another group, which holds on
+       the old wires only, and left out what happens when the route fails.
+     - low
+     - Both are stated.
+     - none needed
+     - fixed
+   * - 63
+     - The trials that the settings cite had no record, and the 1.6 ps
+       cited was a gap's loss, not a band's move.
+     - low
+     - Trials tune-4, tune-5 and trim-1 are recorded, and the text says
+       which gap.
+     - none needed
+     - fixed
+   * - 64
+     - The 2.4 ps that the spread leaves was written as a bound for each
+       band, while it is the sum below and above.
+     - low
+     - Reworded.
+     - none needed
+     - fixed
+   * - 65
+     - A comment cited a section Clocking that does not exist.
+     - low
+     - It names the section Clocks and modes.
+     - none needed
+     - fixed
+   * - 66
+     - The clock ECO keeps its own copy of the tree walk, the typical corner
+       was read and not used, and the ``make finish`` row of the README did
+       not name the stage.
+     - low
+     - The stage reads SS and FF only, and the README names it. The clock
+       ECO keeps its walk, so that its stage stays as run on signoff-30.
+     - none needed
+     - open for the clock ECO's walk
+   * - 67
+     - A retry would repeat the whole search, and an old violations file
+       could be read after a stopped route.
+     - low
+     - There is no retry, and the file is deleted before the route.
      - none needed
      - fixed

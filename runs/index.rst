@@ -922,6 +922,26 @@ without taps and macros. A dash means the stage did not produce the figure.
      - -
      - -
      - :doc:`closure_classes`
+   * - tune-4 and tune-5
+     - 93aa5f9, final database of signoff-30, 4 threads
+     - shift arrivals with each string cell and the ``scan_clk3`` port buffer replaced in place, no route; HB1xp67 LVT on group 2 +5.1 ps, BUFx6f SLVT port buffer -3.3 ps at SS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`closure_classes`
+   * - trim-1
+     - 93aa5f9 with the first version of the stage, hold ECO database of signoff-30, 8 threads
+     - shift trim: 4 cells changed, 8 nets routed, 0 router violations; SS gaps 204.1, 205.6, 201.6 ps, span 893.1 ps, spread 73.4 ps after the route (predicted 73.3)
+     - -
+     - -
+     - -
+     - -
+     - 0 router violations
+     - -
+     - :doc:`closure_classes`
    * - eco-7
      - 1675867 and 342bde4 (round 2), e1998ac (round 3), first-round database of signoff-23, 4 threads
      - hold ECO from round 2; its route stopped (DRT-1231) and the round was routed again whole

@@ -199,12 +199,13 @@ the views check on faulty copies of a LEF and a Liberty model.
 | `make test` | CI, about 12 minutes |
 | `make model` | The Murphi models (Debian package `rumur`), outside CI, about 6 minutes |
 | `make -f flow/flow.mk flow` | Synthesis to placement with reports and picture, about 10 minutes on 8 threads |
-| `make finish` | Clock tree, timing repair, routing, the clock ECO, the area recovery, the hold ECO, fill, GDS, final netlist and parasitics, reports and picture, on 8 threads: placement 4 minutes, the tree and its repair 13, global route with its setup repair 55, the hold stage 4, detailed route 28 (run signoff-15), the hold ECO 34 (run signoff-18) |
+| `make finish` | Clock tree, timing repair, routing, the clock ECO, the area recovery, the hold ECO, the shift trim, fill, GDS, final netlist and parasitics, reports and picture, on 8 threads: placement 4 minutes, the tree and its repair 13, global route with its setup repair 55, the hold stage 4, detailed route 28 (run signoff-15), the hold ECO 34 (run signoff-18) |
 | `make signoff` | `make finish`, the full sign-off run and the project's own checks; after the ECO about 45 minutes with `SIGNOFF_JOBS=6` (run signoff-21); `SIGNOFF_RECORD=1` renews `runs/signoff.csv` |
 | `make release` | `make signoff`, then `make views` on the same layout |
 | `make clock-eco` | The clock ECO on the routed design, part of `make finish`, ahead of the hold ECO: detoured clock nets above late registers routed again on M6 and M7, early branches slowed by taking tree buffers to LVT in place, and delay strings on the scan clocks of groups 0 to 2 that match the group means (specification, section Clocks and modes; `runs/closure_classes.rst`, section Clock ECO on the routed design); 25 minutes on 8 threads (run signoff-27) |
 | `make area-eco` | The area recovery on the routed design, part of `make finish`, between the clock ECO and the hold ECO: logic cells with 50 ps of setup slack at SS go to the smallest cell of their function while every path through them keeps 40 ps and their slew stays under 120 ps, and the whole design is routed again (specification, section Floorplan); 22.5 minutes on 8 threads (run signoff-30) |
 | `make eco` | The hold ECO on the routed design, part of `make finish`: endpoint slacks of every mode and corner with the sign-off constraints, delay cells at the pins, buffers for clock pins near the clock slew limit and for pins over 300 ps of slew, setup repair by upsizing, four rounds and a closing timing (`runs/closure_classes.rst`, runs eco-6, signoff-19, signoff-20, eco-7 to eco-10 and signoff-27) |
+| `make shift-trim` | The shift trim after the hold ECO, part of `make finish`: the cells of the scan clock strings and the `scan_clk3` port buffer tried in place on the extraction of the final wires, their nets routed again, and the result kept only where the room of the shift gaps, span and spread grows and no slack of any mode and corner, slew or capacitance figure gets worse (specification, section Clocks and modes) |
 | `make func-ir func-ir-negative` | The functional drop with every macro at its specified power, on the sign-off run's instance power; the second gives it an unreadable power report, on which it must fail |
 | `make clock-report-negative` | The clock report on the routed design with one macro clock buffer derated eight times, which must fail |
 | `make views` | The hand-off views from the routed design, with the mode constraints also written out by the timer for each corner (`doc/views.rst`) |
