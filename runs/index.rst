@@ -942,6 +942,26 @@ without taps and macros. A dash means the stage did not produce the figure.
      - 0 router violations
      - -
      - :doc:`closure_classes`
+   * - signoff-31
+     - f651882, clean checkout, stages to the hold ECO from signoff-30, 8 threads
+     - sign-off; SIGNOFF PASS, 27 passed; every own check passes; SS gaps 204.1, 205.6, 201.6 ps, span 893.1 ps, spread 73.4 ps; FF span 881.4 ps, spread 59.7 ps
+     - +10.8
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 6,595.2
+     - :doc:`closure_classes`
+   * - trim-neg
+     - f651882, report step on the databases of signoff-31, 4 threads
+     - the shift trim's decision with the room before set to 99.0 ps: not kept, as it must
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`closure_classes`
    * - eco-7
      - 1675867 and 342bde4 (round 2), e1998ac (round 3), first-round database of signoff-23, 4 threads
      - hold ECO from round 2; its route stopped (DRT-1231) and the round was routed again whole
