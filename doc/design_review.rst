@@ -537,7 +537,7 @@ the figures of trial area-2.
      - The arrivals are measured after the route, and the trim and the
        strings balance the groups on them; hold is mended by the hold ECO.
      - Shift-arrival report; sign-off slack
-     - signoff-30: slack passes, hold +1.2 ps; the copy's six registers are group 3's latest, 4.7 ps after the rest; open
+     - signoff-30: slack passes, hold +1.2 ps; the copy's six registers are group 3's latest, 4.7 ps after the rest; signoff-31: the shift-arrival report passes with them; open
    * - 41
      - A near register that drives a macro input clocks earlier and eats into
        the macro clock lead.

@@ -9,12 +9,13 @@ provide, and what the block assumes of its neighbours. The behaviour at the
 ports and registers is specified in *Zambezi-PCT interface*, and the sizes,
 budgets and margins are derived in *Zambezi-PCT specification*.
 
-These notes describe release 1.1, the layout of run signoff-21 (built at
-commit b0698ee, views and release bars at commit 6ad3af6), and its figures
+These notes describe release 1.2, the layout of run signoff-31 (built at
+commit f651882, views and release bars at commit f73574d), and its figures
 are those of that run unless a section names another. The views were written
-from that layout by ``make views``. Release 1.1 passes the sign-off command,
-its release bars included; two of the specification's own figures are missed,
-and are listed at the end. Release 1.0 (run signoff-12) is superseded.
+from that layout by ``make views``. Release 1.2 passes the sign-off command,
+its release bars included, and every figure that the specification's own
+checks measure. Releases 1.1 (run signoff-21) and 1.0 (run signoff-12) are
+superseded.
 
 Outline
 -------
@@ -160,27 +161,27 @@ Power).
      - Current a rail at 0.7 V
      - Run
    * - Functional, full-rate merge traffic over 306.9 to 2,658.9 ns
-     - 56.3 mW
-     - about 80 mA
-     - signoff-21
+     - 55.6 mW
+     - about 79 mA
+     - signoff-31
    * - Shift at 200 MHz, every flip-flop output toggling in half the cycles,
        macros at 0.1 mW each
-     - 8.88 mW
-     - about 13 mA
-     - own shift IR check of signoff-21
+     - 8.14 mW
+     - about 12 mA
+     - own shift IR check of signoff-31
 
 The functional figure is the mean over the workload's window, and the shift
 figure a vectorless estimate. The functional figure takes the line-buffer
 macros at their Liberty views' 3.592 mW each, 2.4 times their specified
-1.5 mW; with every macro at its specified power the workload draws 37.5 mW
-(run signoff-21). The current is the power over the 0.7 V supply
+1.5 mW; with every macro at its specified power the workload draws 36.8 mW
+(run signoff-31). The current is the power over the 0.7 V supply
 that the sign-off IR analysis takes. The functional figure rests on the
 macros' typical-only view and their specified power, so it is an estimate. The
 corner of either power figure, the peak current and the share of each bump are
-not defined. The static drop at the functional workload is 1.35% on VDD, worst
+not defined. The static drop at the functional workload is 1.34% on VDD, worst
 at ``u_line_buffer.g_macro[8]`` (138.66, 62.02) µm, and 1.97% on VSS, worst
 at ``u_line_buffer.g_macro[4]`` (147.02, 15.19) µm, against the 2.4% limit;
-in shift it is 0.29% and 0.32% (run signoff-21).
+in shift it is 0.24% and 0.28% (run signoff-31).
 
 Clocks
 ------
@@ -263,15 +264,47 @@ this order with gaps of at least 200 ps and a span of at most 900 ps. At the
 275 ps spacing each adjacent pair of groups, and groups 3 and 0, may then take
 75 ps from the latest arrival of one to the earliest of the other, each
 measured from its edge (*Zambezi-PCT specification*, section Test). The same
-edges serve SS and FF. The measured arrivals are an open item. On the routed trees of
-run signoff-21, with 5% of on-chip variation each way, the groups' mean
-insertion from the scan clock port is 299.0 to 320.2 ps at SS and 192.5 to
-205.1 ps at FF, and the skew inside a group 31.4 to 33.4 ps at SS in groups 0
-to 2 and 75.6 ps in group 3. The gaps at SS are 210.7, 191.8 and 212.2 ps and
-the span 966.0 ps; at FF the gaps are 231.7, 218.0 and 228.0 ps and the span
-921.8 ps. A tester that spaces the edges by 275 ps therefore sees a gap of
-191.8 ps from group 1 to group 2 at SS, 8.2 ps less than the specification
-allows, and a span 66.0 ps over it.
+edges serve SS and FF. On the routed trees of run signoff-31, with 5% of
+on-chip variation each way, the groups' mean insertion from the scan clock
+port is 327.1 to 331.7 ps at SS and 205.9 to 209.2 ps at FF, and the skew
+inside a group 20.1 to 27.1 ps at SS and 18.5 to 33.1 ps at FF. Each group's
+arrival window, earliest to latest from its own edge, is 67.7 to 73.2 ps at
+SS and 45.1 to 59.7 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Gap 0 to 1
+     - Gap 1 to 2
+     - Gap 2 to 3
+     - Span
+     - Spread
+   * - SS
+     - 204.1 ps
+     - 205.6 ps
+     - 201.6 ps
+     - 893.1 ps
+     - 73.4 ps
+   * - FF
+     - 228.2 ps
+     - 227.5 ps
+     - 221.5 ps
+     - 881.4 ps
+     - 59.7 ps
+   * - Limit
+     - at least 200 ps
+     - at least 200 ps
+     - at least 200 ps
+     - at most 900 ps
+     - at most 75 ps
+
+The room is 1.6 ps at SS, in the gap from group 2 to 3 and in the spread, so
+a tester whose edges stray from the 275 ps spacing by more than that
+misses the specification at SS. Groups 0 to 2 reach their muxes through a
+string of one or two delay buffers beside the scan clock pin, and group 3
+through a ``BUFx4f`` port buffer that drives both its muxes. These cells
+carry the scan clocks only, and the pins are where release 1.1 had them.
 
 Port timing budgets
 -------------------
@@ -454,8 +487,10 @@ The chains are described stage by stage in *zambezi_pct scan chains*, kept
 under ``doc/handoff``. Each line gives the chain, the position (0 next to
 ``scan_in``), the instance and the group. The chains are stitched by location
 at placement, so the description belongs to one placement. The committed copy
-is that of the current flow's placement, which is the placement of run
-signoff-21 and so of release 1.1, and CI compares it with each new placement.
+is that of the current flow, whose chains are those of runs signoff-25 to
+signoff-31 and so of release 1.2 (equal line for line to the chains of
+signoff-31), and CI compares it with each new placement. The description of
+release 1.1 is the one at commit f6fdb21.
 A netlist and its chain description must therefore come from the same run.
 ``make scan-description`` writes the description from the placement in
 ``build/flow/scan_chains.txt``.
@@ -475,7 +510,7 @@ length earlier, inverted for a chain of odd length. No delays are read, so the
 simulation checks the connection and the order of the chains and not their
 timing. The result is written to ``build/ownchecks/scan_shift/run.log`` and
 passes with ``scan_shift_tb: PASS``. All 16 chains passed on the final
-netlist of run signoff-21.
+netlist of run signoff-31.
 
 Test patterns, fault coverage and a memory test of the macros are not defined
 in the repository.
@@ -628,15 +663,15 @@ the sign-off run are written from the floorplan's bumps
 (``build/flow/bumps.csv``) by ``scripts/power_sources.py``. ``make signoff``
 fails when the committed sources differ from the bumps.
 
-The views of release 1.1 were written from the layout of run signoff-21 at
-commit 6ad3af6, where every stage of the flow was reused by content, each
+The views of release 1.2 were written from the layout of run signoff-31 at
+commit f73574d, where every stage of the flow was reused by content, each
 corner's timing model in a session of its own. They are an abstract of
 152.28 × 152.28 µm with 1,881 pins, timing models with 1,879 signal pins and
-3,158 arcs at 0.63 V (SS), 0.7 V (TT) and 0.77 V (FF), a netlist of 44,262
-instances without fillers, taps and decaps, the SPEF of 45,734 nets, the mode
-constraints and the constraints written out for each mode and corner. Its
-signal pins lie where those of release 1.0 lay, pin for pin; the VDD and VSS
-pin shapes differ, since the M9 straps moved.
+3,158 arcs at 0.63 V (SS), 0.7 V (TT) and 0.77 V (FF), a netlist of 43,318
+instances without fillers, taps and decaps, the SPEF of 44,790 nets, the mode
+constraints and the constraints written out for each mode and corner. All
+1,881 pins of its abstract, VDD and VSS included, equal those of release
+1.1's abstract shape for shape.
 
 The views have these limits:
 
@@ -655,36 +690,17 @@ The views have these limits:
 Open items
 ----------
 
-Release 1.1, the layout of run signoff-21, passes the sign-off command with
-its release bars (``SIGNOFF PASS``, 29 passed): setup, hold in every mode and
-corner, slew, capacitance and fanout, the clocks' slew and port skew, the
-supply grid, the drop, LVS, DRC, the equivalence and the benches. Of the
-figures that the project's own scripts measure, the macro clock lead (worst
--49.5 ps at FF), chains, hold-buffer area, Vt mix, the shift drop, the scan
-shift simulation and the four-state reset simulation pass. The two items below
-are missed, with the figures of signoff-21; both stand in
-``signoff/pending``.
+Release 1.2, the layout of run signoff-31, passes the sign-off command with
+its release bars: setup, hold in every mode and corner, slew, capacitance
+and fanout, the clocks' slew and port skew, the supply grid, the drop, LVS,
+DRC, the equivalence and the benches. Every figure that the project's own
+scripts measure passes too: the shift-group arrivals at SS and FF, the macro
+clock lead (worst -49.1 ps at FF), chains, hold-buffer area, Vt mix, the
+shift and functional drop, the utilization of the L (55.7%), the scan shift
+simulation and the four-state reset simulation. ``signoff/pending`` is empty.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 18 16 54
-
-   * - Class
-     - Item
-     - Limit
-     - Figure
-   * - Clocks
-     - Shift-group arrivals with OCV
-     - gaps of 200 ps or more, span of 900 ps or less, spread of 75 ps or less
-     - SS: gaps 210.7, 191.8 and 212.2 ps, span 966.0 ps, spread 141.0 ps. FF: gaps met, span 921.8 ps, spread 99.0 ps.
-   * - Floorplan
-     - Utilization of the L, final
-     - 50 to 56%
-     - 58.3%
-
-The shift-arrival miss matters to the tester: with its edges 275 ps apart, the
-flip-flops of group 2 may see their edge as little as 191.8 ps after those of
-group 1 at SS. A chain that crosses from group 2 into group 1 has that gap,
-plus its clock-to-output and wire, as hold margin; the sign-off command's
-shift mode, whose scan clocks carry the tester's edges, found no hold miss.
-The utilization miss does not change the outline, which is fixed.
+The margins are small. The worst setup slack is +10.8 ps (func SS) and the
+worst hold slack +1.2 ps (func and capture FF), against +13.7 and +2.7 ps on
+release 1.1, and the shift arrivals have 1.6 ps of room at SS. Every timing,
+power and drop figure that includes a macro rests on the macros' typical-only
+views, derated 10%, and is an estimate.

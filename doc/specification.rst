@@ -1136,8 +1136,7 @@ Budgets measured by the project
 
 The sign-off command does not measure the following figures, and the
 project's scripts and reports give them. The figures are those of run
-signoff-21 (commit b0698ee, whose placement, tree and routes equal those of
-commit 7151713).
+signoff-31 (commit f651882), the layout of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -1148,35 +1147,36 @@ commit 7151713).
      - Measured
    * - Utilization of the L (cells, taps and macros)
      - 52% at the floorplan, at most 56% final
-     - 51.7% at the floorplan, 58.3% final
+     - 51.7% at the floorplan, 55.7% final
    * - Cell area by region before the clock tree
      - 60% of the region less its macros
      - not measured by a script
    * - Shift-group arrivals at SS and FF with OCV
      - Order of the groups kept, gaps of 200 ps or more, span of 900 ps or
        less, spread of 75 ps or less
-     - order kept; gaps 210.7, 191.8 and 212.2 ps, span 966.0 ps, spread
-       141.0 ps at SS
+     - order kept; gaps 204.1, 205.6 and 201.6 ps, span 893.1 ps, spread
+       73.4 ps at SS; gaps 228.2, 227.5 and 221.5 ps, span 881.4 ps, spread
+       59.7 ps at FF
    * - Chain lengths
      - 16 chains within 2% of the mean
      - 532 to 533
    * - Hold-buffer area
      - under 8% of the cell area
-     - 4.46%
+     - 4.64%
    * - SLVT share
      - 28% of the cells or less
-     - 7.0%
+     - 6.0%
    * - Clock skew, insertion delay and macro clock lead
      - lead of -110 ps or more at FF
-     - lead -49.5 ps at worst (``u_line_buffer.g_macro[0]`` ``wclk``);
-       insertion 299.0 to 320.2 ps and skew 31.4 to 75.6 ps by group at SS
+     - lead -49.1 ps at worst (``u_line_buffer.g_macro[0]`` ``wclk``);
+       insertion 327.1 to 331.7 ps and skew 20.1 to 27.1 ps by group at SS
    * - Static IR drop of the shift workload
      - 2.4% of each rail
-     - 0.29% and 0.32% (OpenROAD's grid analysis, macros at 0.1 mW)
+     - 0.24% and 0.28% (OpenROAD's grid analysis, macros at 0.1 mW)
    * - Static IR drop of the functional workload with each macro at its
        specified power
      - 2.4% of each rail
-     - 0.98% and 0.81% (OpenROAD's grid analysis on the sign-off run's
+     - 0.88% and 0.81% (OpenROAD's grid analysis on the sign-off run's
        instance power, estimate)
    * - Scan shift simulation on the final netlist
      - all chains shift their patterns through

@@ -962,6 +962,16 @@ without taps and macros. A dash means the stage did not produce the figure.
      - -
      - -
      - :doc:`closure_classes`
+   * - release-1.2
+     - f73574d, clean checkout in the project's folder, build of signoff-31, 4 and 6 threads
+     - release bars, a second make signoff and views; SIGNOFF PASS, 29 passed, every own check passes
+     - +10.8
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 6,595.2
+     - :doc:`release_1_2`
    * - eco-7
      - 1675867 and 342bde4 (round 2), e1998ac (round 3), first-round database of signoff-23, 4 threads
      - hold ECO from round 2; its route stopped (DRT-1231) and the round was routed again whole
