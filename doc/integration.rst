@@ -701,6 +701,10 @@ simulation and the four-state reset simulation. ``signoff/pending`` is empty.
 
 The margins are small. The worst setup slack is +10.8 ps (func SS) and the
 worst hold slack +1.2 ps (func and capture FF), against +13.7 and +2.7 ps on
-release 1.1, and the shift arrivals have 1.6 ps of room at SS. Every timing,
+release 1.1, and the shift arrivals have 1.6 ps of room at SS. A parent
+that times the block flat with its own tree may read hold inside the block a
+few ps worse than the block's own timing, so at +1.2 ps it should time hold
+into the block's registers flat at FF before it takes the timing models'
+hold arcs as they stand. Every timing,
 power and drop figure that includes a macro rests on the macros' typical-only
 views, derated 10%, and is an estimate.

@@ -972,6 +972,16 @@ without taps and macros. A dash means the stage did not produce the figure.
      - 0
      - 6,595.2
      - :doc:`release_1_2`
+   * - eco-11
+     - bbd055a with ECO_HOLD_MARGIN_PS="6 4", area-recovery database of signoff-30, 8 threads
+     - hold ECO only; hold +4.3 ps, setup +8.0 ps on the ECO's timing, 3,250 hold cells (4.73%); not taken
+     - +8.0 (func SS, mode constraints)
+     - 0
+     - +4.3 (func FF, mode constraints)
+     - -
+     - 0 router violations
+     - 6,601.9
+     - :doc:`closure_classes`
    * - eco-7
      - 1675867 and 342bde4 (round 2), e1998ac (round 3), first-round database of signoff-23, 4 threads
      - hold ECO from round 2; its route stopped (DRT-1231) and the round was routed again whole

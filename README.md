@@ -140,7 +140,9 @@ Open:
   against +13.7 and +2.7 ps on release 1.1, and 1.6 ps of room in the shift
   arrivals at SS (gap from group 2 to 3 201.6 ps, spread 73.4 ps). Narrower
   windows in groups 2 and 3 would give more room; trial clock-11 narrowed
-  group 2's by 8.0 ps by routing every late branch on M6 and M7.
+  group 2's by 8.0 ps by routing every late branch on M6 and M7. The hold ECO
+  with margins of 6 and 4 ps gave +4.3 ps of hold and +8.0 ps of setup with
+  90 more hold cells (trial eco-11, hold ECO only, not signed off).
 - Review findings 36, 38, 40, 44 and 50 (clock ECO and area recovery) and 55
   and 66 (shift trim: a string of three or more cells stops the stage, and the
   clock ECO keeps its own copy of the tree walk) have no change yet. The
