@@ -82,6 +82,12 @@ set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 set core_test_inputs [get_ports {core_rst_n test_mode scan_en}]
 set_input_delay {*}[at_mean_arrival scan_clk0] -max [expr {0.4 * $shift_period}] $core_test_inputs
 set_input_delay {*}[at_mean_arrival scan_clk0] -min 0 $core_test_inputs
+# in capture core_rst_n also reaches flip-flops of the fabric clock, the AHB slave's among them through the bypass of
+# its fabric-side synchronizer (core_port_reset). the tester moves it with no fixed phase to ahb_hclk, so its hold into
+# them is also taken against ahb_hclk, as in capture, for hold repair to see it, and the core clock's flip-flops are
+# left to the other budgets. setup keeps the budget against scan_clk0, since this file's ahb_hclk is not the tester's
+set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports core_rst_n]
+set_false_path -hold -from [get_clocks ahb_hclk] -through [get_ports core_rst_n] -to [get_clocks core_clk]
 
 # scan chain ends
 set scan_budget [expr {0.4 * $shift_period}]
