@@ -210,8 +210,9 @@ zero credits after a core reset, gains one credit at every edge where it samples
 core domain leaves reset, ``alloc_credit`` is high for ``ENTRIES`` consecutive
 cycles, starting within five cycles of the rising edge of ``core_rst_n``. After
 that it returns one credit for each freed entry and for each rejected
-allocation that had a credit. Owed credits are returned one a cycle, at the
-earliest in the cycle after the event.
+allocation that had a credit. ``alloc_credit`` is high in every cycle while a
+credit is owed. With none owed before, the credit of a line or allocation taken
+at edge t is returned in the cycle after edge t+3.
 
 Lines, entries and responses
 ----------------------------
@@ -338,8 +339,9 @@ source. Response poison chunk ``c`` is the OR of:
 
 A word of the other row with a single-bit error that supplies a byte is
 corrected, and counted in ``CORRECTED``. A word with an uncorrectable error that
-supplies a byte is counted in ``UNCORRECTED``. Words that supply no byte are not
-decoded for either count.
+supplies a byte is counted in ``UNCORRECTED``. A byte taken from an
+uncorrectable word is the stored byte as read. Words that supply no byte are
+not decoded for either count.
 
 Between responses, ``rsp_data``, ``rsp_poison``, ``rsp_viral`` and ``rsp_id``
 hold the values of the last response. ``rsp_valid``, ``rsp_poison``,
@@ -400,8 +402,9 @@ Consumer log
 
 Each poisoned response writes one 128-bit record at slot ``LOG_COUNT mod 128``
 (the count before the response), and ``LOG_COUNT`` increments in the cycle of
-the response. When ``LOG_COUNT - LOG_ACK`` is 128 or more at that moment, the
-record overwrites an unacknowledged one and ``LOG_OVERFLOW`` increments.
+the response. When ``LOG_COUNT - LOG_ACK``, modulo 2^32, is 128 or more at
+that moment, the record overwrites an unacknowledged one and ``LOG_OVERFLOW``
+increments.
 
 .. list-table::
    :header-rows: 1
@@ -426,10 +429,14 @@ record overwrites an unacknowledged one and ``LOG_OVERFLOW`` increments.
    * - 95:72
      - Record number: bits 23:0 of ``LOG_COUNT`` before the response
    * - 127:96
-     - Cycle stamp: core cycles since the core reset ended, bits 31:0
+     - Cycle stamp, bits 31:0
 
 A source bit is set only where that source contributed a bit of
 ``rsp_poison``.
+
+The cycle stamp is 1 in the first cycle in which ``wb_ready`` is high after a
+core reset and counts every core edge. The consumer log takes it in the cycle
+of the response, the error source in the cycle after.
 
 Error source
 ~~~~~~~~~~~~
@@ -437,9 +444,10 @@ Error source
 An error of a response is a bit of the line's own poison that reaches
 ``rsp_poison``, a corrected word or an uncorrectable word. For each entry, the
 first error while its valid bit is clear writes a 46-bit record and sets the
-bit. Among the errors of one response, an uncorrectable word ranks first, then
-a corrected word, then the line's own poison, and the lowest word or chunk is
-taken.
+bit. An error is tested against the valid bit in the cycle after its response,
+and its record is written at the end of that cycle. Among the errors of one
+response, an uncorrectable word ranks first, then a corrected word, then the
+line's own poison, and the lowest word or chunk is taken.
 
 .. list-table::
    :header-rows: 1
@@ -458,7 +466,7 @@ taken.
    * - 24:15
      - Requester ID
    * - 45:25
-     - Cycle stamp, bits 20:0
+     - Cycle stamp (see Consumer log), bits 20:0
 
 Registers
 ---------
@@ -466,7 +474,8 @@ Registers
 The registers are 32 bits wide at word offsets on AHB-Lite. ``ahb_haddr[1:0]``
 is ignored. Only accesses with ``ahb_hsize`` of 2 (word) are served. Others end
 with an ERROR response and have no effect. An unmapped offset reads 0 and
-ignores writes. Writes to read-only registers are ignored.
+ignores writes. Bits that the table does not name read 0. Writes to read-only
+registers are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -521,14 +530,15 @@ ignores writes. Writes to read-only registers are ignored.
      - RO
      - The first protocol error while ``PROTO_STATUS`` was 0: [3:0] code,
        [15:4] tag (codes 0 to 4), [25:16] ``alloc_id`` or ``wb_id``, [31] valid.
-       Cleared when ``PROTO_STATUS`` becomes 0.
+       A field that the code does not give reads 0. Of two errors in one
+       cycle, the lower code is taken. Cleared when ``PROTO_STATUS`` becomes 0.
    * - 0x2C
      - ``INJECT``
      - RW
      - [0] armed, [3:1] word, [10:4] bit A, [17:11] bit B, [18] bit B enable.
        While armed, the next line-buffer row written has bit A (and bit B) of
-       the stored word flipped, and armed then clears. Bit numbers of 72 or
-       more flip nothing.
+       the stored word flipped, and armed then clears. If bit B equals bit A,
+       that bit is flipped once. Bit numbers of 72 or more flip nothing.
    * - 0x30
      - ``ERRSRC_VALID``
      - W1C
@@ -578,12 +588,13 @@ Register access timing
 
 Every transfer that is served is carried to the core domain by a request and
 acknowledge handshake, and ``ahb_hreadyout`` stays low until it completes. A
-transfer takes about 4 fabric cycles plus 4 core cycles. IDLE and BUSY
-transfers and cycles with ``ahb_hsel`` low complete with OKAY and no wait.
-ERROR is the usual two-cycle AHB-Lite response. ``ahb_hrdata`` is valid in
-the cycle that completes a read with OKAY, and is 0 after the fabric reset.
-A transfer that arrives while the core domain leaves reset waits longer, as
-described in Resets.
+transfer takes about 4 fabric cycles plus 4 core cycles. Outside resets, a
+served transfer completes at most 8 fabric cycles plus 12 core cycles after
+its address phase. IDLE and BUSY transfers and cycles with ``ahb_hsel`` low
+complete with OKAY and no wait. ERROR is the usual two-cycle AHB-Lite response.
+``ahb_hrdata`` is valid in the cycle that completes a read with OKAY, and is 0
+after the fabric reset until the first read completes. A transfer that arrives
+while the core domain leaves reset waits longer, as described in Resets.
 
 Resets
 ------
@@ -597,9 +608,13 @@ Resets
      - Effect
    * - ``core_rst_n``
      - 20 ns, both clocks running
-     - Every entry freed, containment clear, every register at 0 (``ID``
-       and the ``ENTRIES`` field aside), credits returned afresh. Memory contents are kept
-       but never reach an output.
+     - Every entry freed, containment clear, every register at 0 (``ID``,
+       the ``ENTRIES`` field and the copy registers ``LOG_DATA0`` to
+       ``LOG_DATA3``, ``ERRSRC_DATA0`` and ``ERRSRC_DATA1`` aside), credits
+       returned afresh. The copy registers read undefined data until the next
+       copy. Memory contents are kept. Line-buffer rows never reach a
+       response, and consumer-log and error-source records written before the
+       reset can still be copied out.
    * - ``ahb_hresetn``
      - 20 ns (10 fabric cycles), both clocks running
      - The fabric side returns to idle. Core state is kept.
@@ -644,4 +659,7 @@ entry is free and usable, all ``ENTRIES`` credits are returned, and the first
 register access after both end is served normally.
 
 In test mode (``test_mode`` high) the reset synchronizers are bypassed, and
-``core_rst_n`` and ``ahb_hresetn`` act directly as synchronous resets.
+``core_rst_n`` and ``ahb_hresetn`` act directly as synchronous resets. In
+this mode a transfer that meets a core reset either ends with ERROR or is
+served after ``core_rst_n`` rises, and ``wb_ready`` rises at the first core
+edge at which ``core_rst_n`` is high.

@@ -189,10 +189,10 @@ follows a line taken at edge t.
 ``rsp_valid`` is high in the cycle after edge t+3, and the receiver samples the
 response at edge t+4. The consumer-log record of the response is written at edge
 t+4. The error-source pick and the correction counts are taken from the decode
-results registered at edge t+3, so the error-source record is written at edge
-t+5 and the counts move in the cycle after the response. The protocol-error
-registers and the credit return also have a register stage ahead of their
-counters, because their inputs come late in P1.
+results registered at edge t+3, so the error-source record is written and the
+counts change at edge t+5. The protocol-error registers and the credit return
+also have a register stage ahead of their counters, because their inputs come
+late in P1.
 
 A line written in P2 is read by any later line at least one edge later, so the
 line buffer needs no data bypass.

@@ -54,7 +54,7 @@ commit that keeps its flow inputs. Release 1.1 (run signoff-21) is rebuilt by
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Outline goal | 23,100 to 23,250 µm² | 23,189 µm² (152.28 µm square less the notch) | signoff-31 |
+| Outline goal | 23,100 to 23,250 µm² | 23,189 µm² (the 152.28 µm bounding box) | signoff-31 |
 | Bench runs | all pass | 12 of 12 pass, trace check against the Python model passes | signoff-31, `make test` |
 | Gate-level runs | all pass from random and all-ones starts | 24 of 24 (synthesized and final netlists) | signoff-31 |
 | Lines in and out, workload | at least 99.5% | 100% and 100% | signoff-31 |
