@@ -213,10 +213,12 @@ Clocks
      - Shift mode, one clock a shift group
 
 ``core_clk`` and ``ahb_hclk`` have no fixed phase, in function or in capture.
-Every path between them ends in the first stage of a synchronizer or carries
-data that the request and acknowledge handshake holds until its synchronizer
-has passed. Each such path is bounded to one core period in functional mode
-(one tester period in capture), and its hold check is dropped. The functional
+Every path between them from a flip-flop ends in the first stage of a
+synchronizer or carries data that the request and acknowledge handshake holds
+until its synchronizer has passed. Each such path is bounded to one core period
+in functional mode (one tester period in capture), and its hold check is
+dropped. In capture ``core_rst_n`` reaches flip-flops of both clocks, and each
+of them is timed against the clock that captures it (see Resets). The functional
 clocks and the scan clocks are physically exclusive, because each group's
 clock mux passes one or the other. All modes derate cell and wire delays by 5%
 each way for on-chip variation, and the macro delays by 10%.
@@ -377,10 +379,14 @@ Y) and each output drives a load of 5 fF.
      - as in functional mode
      - as in functional mode
      - as in functional mode
-   * - ``core_rst_n``, ``scan_in`` and ``scan_out``
+   * - ``scan_in`` and ``scan_out``
      - ``core_clk``
      - 2.0 ns (40%)
      - 2.0 ns (40%)
+   * - ``core_rst_n``
+     - ``core_clk`` and ``ahb_hclk``, each into its own flip-flops
+     - 2.0 ns (40%) against each
+     -
 
 .. list-table:: Shift mode (``test_mode`` and ``scan_en`` held at 1), every port at 40% of 5.0 ns
    :header-rows: 1
@@ -442,10 +448,13 @@ reset is given in *Zambezi-PCT interface*, section Resets, and the settling
 times in *Zambezi-PCT specification*, section Resets.
 
 In test mode the synchronizers are bypassed, and both resets act directly as
-synchronous resets. ``core_rst_n`` is then timed against ``core_clk`` in
-capture and against ``scan_clk0`` in shift, and ``ahb_hresetn`` against
-``ahb_hclk`` in capture and against ``scan_clk3`` in shift, with the budgets
-above.
+synchronous resets. ``core_rst_n`` then reaches the core clock's flip-flops and,
+through the bypass of its fabric-side synchronizer, the AHB slave. In capture
+it is timed into the core clock's flip-flops against ``core_clk`` and into the
+fabric clock's flip-flops against ``ahb_hclk``, and in shift against
+``scan_clk0``. ``ahb_hresetn`` is timed against ``ahb_hclk`` in capture and
+against ``scan_clk3`` in shift. The budgets are those above, and in capture a
+tester must keep ``core_rst_n`` within the budget of both clocks.
 
 Test
 ----

@@ -650,7 +650,9 @@ Each domain has a two-stage reset synchronizer (``core_rst_n`` on
 other flip-flops that
 need a reset take it synchronously from the synchronized reset, because no
 ASAP7 scan flip-flop has an asynchronous reset. In test mode the synchronizers
-are bypassed and both reset pins act directly as synchronous resets.
+are bypassed and both reset pins act directly as synchronous resets. The
+``core_rst_n`` pin then reaches flip-flops of both clocks, and the capture
+constraints time each of them against the clock that captures it.
 
 The address-phase capture register and ``ahb_hreadyout`` of the AHB slave are
 reset directly by ``ahb_hresetn``, which AHB-Lite releases synchronously to

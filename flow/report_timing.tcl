@@ -90,6 +90,17 @@ foreach net [[ord::get_db_block] getNets] {
 }
 backend_report $name [format "%s %s largest fanout %d on %s" $mode $corner $fanout $fanout_net]
 
+# core_rst_n into the fabric clock's flip-flops, timed against ahb_hclk in capture
+if {$mode eq "capture"} {
+    foreach side {min max} check {hold setup} {
+        foreach path [find_timing_paths -path_delay $side -from [get_clocks ahb_hclk] -through [get_ports core_rst_n] \
+                -group_path_count 100 -endpoint_path_count 1] {
+            backend_report $name [format "%s %s core_rst_n against ahb_hclk, %s slack %.1f ps at %s" $mode $corner $check \
+                [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+        }
+    }
+}
+
 # worst paths, then the pins over a limit
 set file [open $flow_dir/reports/$name a]
 puts $file ""
