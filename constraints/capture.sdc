@@ -72,16 +72,16 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # core_rst_n also reaches flip-flops of the fabric clock: the first stages of its two synchronizers there and, through
 # the bypass of one of them, the AHB slave (core_port_reset). the tester moves it with no fixed phase to ahb_hclk, so
-# it is also timed against ahb_hclk, and each flip-flop behind it only against the clock that captures it
+# it is also timed against ahb_hclk. each flip-flop behind it takes its hold check against the clock that captures it,
+# and against the other clock, with which it has no fixed phase, only the bound of one capture period below
 set_input_delay {*}$fabric_outside -max $test_budget -add_delay [get_ports core_rst_n]
 set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports core_rst_n]
-set_false_path -from [get_clocks core_clk] -through [get_ports core_rst_n] -to [get_clocks ahb_hclk]
-set_false_path -from [get_clocks ahb_hclk] -through [get_ports core_rst_n] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -through [get_ports core_rst_n] -to [get_clocks ahb_hclk]
+set_false_path -hold -from [get_clocks ahb_hclk] -through [get_ports core_rst_n] -to [get_clocks core_clk]
 
-# the tester runs core_clk and ahb_hclk with no fixed phase. with core_rst_n taken out above, every path between them
-# starts at a flip-flop and ends in a first synchronizer stage (request, acknowledge) or carries request or read data
-# that the handshake holds until its two-stage synchronizer has passed, so each wire is bounded to one capture period
-# and its hold check is dropped
+# the tester runs core_clk and ahb_hclk with no fixed phase. every path between them from a flip-flop ends in a first
+# synchronizer stage (request, acknowledge) or carries request or read data that the handshake holds until its
+# two-stage synchronizer has passed, so each wire is bounded to one capture period and its hold check is dropped
 set_max_delay $capture_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
 set_max_delay $capture_period -ignore_clock_latency -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
