@@ -90,13 +90,15 @@ foreach net [[ord::get_db_block] getNets] {
 }
 backend_report $name [format "%s %s largest fanout %d on %s" $mode $corner $fanout $fanout_net]
 
-# core_rst_n into the fabric clock's flip-flops, timed against ahb_hclk in capture
+# core_rst_n into the fabric clock's flip-flops in capture, by the clock of its input delay. the search goes to
+# the capture clock, since with -from a clock find_timing_paths returned no path on a global-routed database
 if {$mode eq "capture"} {
     foreach side {min max} check {hold setup} {
-        foreach path [find_timing_paths -path_delay $side -from [get_clocks ahb_hclk] -through [get_ports core_rst_n] \
+        foreach path [find_timing_paths -path_delay $side -through [get_ports core_rst_n] -to [get_clocks ahb_hclk] \
                 -group_path_count 100 -endpoint_path_count 1] {
-            backend_report $name [format "%s %s core_rst_n against ahb_hclk, %s slack %.1f ps at %s" $mode $corner $check \
-                [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+            backend_report $name [format "%s %s core_rst_n against %s, %s slack %.1f ps at %s" $mode $corner \
+                [get_property [get_property $path startpoint_clock] full_name] $check [get_property $path slack] \
+                [get_full_name [get_property $path endpoint]]]
         }
     }
 }
