@@ -136,6 +136,16 @@ a report, a review finding or a failing test.
 
 Open:
 
+- The capture constraints at commit 3ff3883 time `core_rst_n` also against
+  `ahb_hclk`, into the AHB slave and the fabric synchronizers' first stages,
+  and the flow constraints give hold repair the same reference. Release 1.2
+  (run signoff-31) was signed off with the earlier capture constraints, which
+  left this hold check out. On the global route of the flow before that
+  change the check read -2.8 ps at FF at `u_core_port_reset_sync.stage1` and
+  +86.6 ps or more at the AHB slave (estimate on global-route parasitics). Run
+  signoff-32 with the new constraints reached a clean detailed route and the
+  area recovery, and was stopped there before its hold ECO and sign-off, so
+  no layout is yet signed off with the new constraints.
 - The margins of release 1.2 are small: setup +10.8 ps and hold +1.2 ps,
   against +13.7 and +2.7 ps on release 1.1, and 1.6 ps of room in the shift
   arrivals at SS (gap from group 2 to 3 201.6 ps, spread 73.4 ps). Narrower
