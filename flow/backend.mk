@@ -56,6 +56,9 @@ TRIM_STRING_CELLS ?= BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_L BUFx
     HB1xp67_ASAP7_75t_SL
 TRIM_PORT_CELLS ?= BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
     BUFx12f_ASAP7_75t_SL
+# the shift in ps that the trim's route may give each group's band, taken against the room between two groups when
+# the trim chooses. on run signoff-32 the route moved group 2's band by 0.6 to 0.7 ps after its prediction
+TRIM_ROUTE_ALLOWANCE_PS ?= 1.0
 BACKEND_ENV = $(FLOW_ENV) FLOW_THREADS=$(BACKEND_THREADS) FLOW_GRT_SETUP_MARGIN_PS=$(GRT_SETUP_MARGIN_PS) \
     FLOW_GRT_HOLD_MARGIN_PS=$(GRT_HOLD_MARGIN_PS) FLOW_GRT_HOLD_BUFFER_PCT=$(GRT_HOLD_BUFFER_PCT) FLOW_GRT_BUFFER_PCT=$(GRT_BUFFER_PCT) \
     FLOW_ECO_HOLD_MARGIN_PS="$(ECO_HOLD_MARGIN_PS)" FLOW_ECO_SHIFT_HOLD_MARGIN_PS="$(ECO_SHIFT_HOLD_MARGIN_PS)" \
@@ -65,7 +68,8 @@ BACKEND_ENV = $(FLOW_ENV) FLOW_THREADS=$(BACKEND_THREADS) FLOW_GRT_SETUP_MARGIN_
     FLOW_ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) FLOW_ECO_SETUP_REPAIR_PS=$(ECO_SETUP_REPAIR_PS) \
     FLOW_ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) \
     FLOW_ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) FLOW_ECO_SLEW_PS=$(ECO_SLEW_PS) FLOW_ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) \
-    FLOW_TRIM_STRING_CELLS="$(TRIM_STRING_CELLS)" FLOW_TRIM_PORT_CELLS="$(TRIM_PORT_CELLS)"
+    FLOW_TRIM_STRING_CELLS="$(TRIM_STRING_CELLS)" FLOW_TRIM_PORT_CELLS="$(TRIM_PORT_CELLS)" \
+    FLOW_TRIM_ROUTE_ALLOWANCE_PS=$(TRIM_ROUTE_ALLOWANCE_PS)
 BACKEND_OPENROAD = $(FLOW_OPENROAD) -no_init -no_splash -exit -threads $(BACKEND_THREADS)
 BACKEND_SETUP := flow/backend_setup.tcl $(FLOW_CELL_LIBS) $(FLOW_MACRO_LIBS)
 BACKEND_MODES := func shift capture
@@ -159,6 +163,7 @@ shift-trim: eco
 	        scripts/clock_groups.tcl flow/eco_slack.tcl constraints/func.sdc constraints/capture.sdc \
 	        flow/eco_extract.tcl flow/eco_route.tcl flow/shift_sdc.tcl constraints/shift.sdc \
 	    --settings THREADS=$(BACKEND_THREADS) STRING_CELLS="$(TRIM_STRING_CELLS)" PORT_CELLS="$(TRIM_PORT_CELLS)" \
+	        ROUTE_ALLOWANCE=$(TRIM_ROUTE_ALLOWANCE_PS) \
 	    --outputs $(FLOW_DIR)/5_4_trim.odb \
 	    -- $(BACKEND_ENV) sh flow/shift_trim.sh
 	@cat $(FLOW_DIR)/reports/shift_trim.txt

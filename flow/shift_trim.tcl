@@ -221,8 +221,36 @@ foreach group {0 1 2 3} {
     set_masters $cells $current
 }
 
+# the room of the worst gap, span or spread at ss and ff when the route may move each group's band by up to
+# allowance ps after the choice: a gap, the span and the spread between two groups lose twice the allowance, and
+# a group's own window loses nothing, since the trim's nets lie ahead of the group's tree and move the whole band
+proc chosen_room {bands edges allowance} {
+    set room 1e9
+    foreach scene {ss ff} {
+        foreach group {0 1 2 3} {
+            lassign [dict get $bands $group $scene] low($group) high($group)
+        }
+        foreach group {0 1 2} {
+            set next [expr {$group + 1}]
+            set gap [expr {$low($next) + [dict get $edges $next] - $high($group) - [dict get $edges $group]}]
+            set room [expr {min($room, $gap - 2.0 * $allowance - 200.0)}]
+        }
+        set span [expr {$high(3) + [dict get $edges 3] - $low(0) - [dict get $edges 0]}]
+        set room [expr {min($room, 900.0 - $span - 2.0 * $allowance)}]
+        foreach late {0 1 2 3} {
+            foreach early {0 1 2 3} {
+                set spread [expr {$high($late) - $low($early) + ($late == $early ? 0.0 : 2.0 * $allowance)}]
+                set room [expr {min($room, 75.0 - $spread)}]
+            }
+        }
+    }
+    return $room
+}
+set allowance $::env(FLOW_TRIM_ROUTE_ALLOWANCE_PS)
+
 # the best combination, on the exact band of each group: the most room of the worst gap, span or spread at ss
-# and ff, and within 0.05 ps of the same room on the same side of zero, the fewest changed cells
+# and ff with the route's allowance, and within 0.05 ps of the same room on the same side of zero, the fewest
+# changed cells
 set best ""
 set best_room -1e9
 set best_changes 0
@@ -239,7 +267,7 @@ foreach option0 [dict get $options 0] {
                         incr changes [expr {$master ne $old}]
                     }
                 }
-                set room [dict get [group_figures $bands $edges] room]
+                set room [chosen_room $bands $edges $allowance]
                 set close [expr {abs($room - $best_room) <= 0.05 && ($room >= 0.0) == ($best_room >= 0.0)}]
                 if {(!$close && $room > $best_room) || ($close && $changes < $best_changes)} {
                     set best [list $option0 $option1 $option2 $option3]
@@ -260,6 +288,8 @@ foreach line [format_figures $bands $edges $figures] {
 }
 backend_report $report [format "predicted room of the worst gap, span or spread %.1f ps, %d cells changed" \
     [dict get $figures room] $best_changes]
+backend_report $report [format "predicted room with %.1f ps of route allowance for each group %.1f ps" $allowance \
+    $best_room]
 if {$best_changes == 0} {
     backend_report $report "no cell changed, the hold eco's database stands unchanged"
     exit 4
