@@ -11,6 +11,7 @@ a review of the restated shift stagger (specification, section Test)
 gave findings 17 to 24, and reviews of the clock ECO and of the leaf split
 and the area recovery on the routed design gave findings 25 to 34 and 35 to
 51, and a review of the shift trim after the hold ECO gave findings 52 to 67.
+Finding 68 comes from run signoff-32 (``runs/closure_classes.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -769,3 +770,14 @@ the stage before its commit, the hold ECO and the shift-arrival report.
      - There is no retry, and the file is deleted before the route.
      - none needed
      - fixed
+   * - 68
+     - The choice takes each group's band on the old wires as exact. On run
+       signoff-32 the route of the changed nets moved group 2's band by 0.6
+       to 0.7 ps, and the SS spread (75.0 ps) and the gap from group 2 to 3
+       (200.0 ps) missed their limits by under 0.05 ps after a predicted
+       room of 0.6 ps.
+     - medium
+     - The choice allows 1.0 ps of shift for each group's band against the
+       gaps, the span and the spread between two groups.
+     - Shift trim report; own shift-arrival check
+     - fixed in 829bb6e

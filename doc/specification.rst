@@ -618,14 +618,16 @@ for every choice of its own cells on the old wires, where no cell moves
 another group. The stage keeps the choice whose worst gap, span or spread at
 either corner has the most room against 200, 900 and 75 ps, and among
 choices within 0.05 ps of it on the same side of zero, the fewest changed
-cells. The changed cells keep their place, or move by a site where a wider
+cells. In that choice the route may still move each group's band as a whole
+by up to 1.0 ps, so each gap, the span and the spread between two groups
+count 2.0 ps worse, and a group's own window counts as timed. The changed cells keep their place, or move by a site where a wider
 cell does not fit, and only their nets and wires that end on a pin's M2
 shape at a router tile edge are routed again.
 
 The trimmed layout is kept only if, on a new extraction, the room is larger
 than before, no slew or capacitance limit violation is added at SS and FF,
-and no worst setup or hold slack of any mode and corner drops below zero or
-below its value before the trim. Otherwise, and where the route stops or
+and no worst setup or hold slack of any mode and corner drops below zero, or,
+where it was already below zero, below its value before the trim. Otherwise, and where the route stops or
 leaves a violation, the hold ECO's database stands unchanged, since a route
 of the whole design would move functional slacks that no later stage mends.
 The finer steps are needed because the spread leaves little room. With the

@@ -1072,3 +1072,23 @@ without taps and macros. A dash means the stage did not produce the figure.
      - -
      - -
      - :doc:`closure_classes`
+   * - signoff-32
+     - c2d477f, clean checkout, 8 threads
+     - sign-off with core_rst_n timed against ahb_hclk in capture; SIGNOFF PASS, 27 passed; own shift arrivals fail at SS (gap 2 to 3 200.0 ps, spread 75.0 ps)
+     - +27.9
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 6,584.8
+     - :doc:`closure_classes`
+   * - signoff-33
+     - 829bb6e, checkout of signoff-32, stages to the hold ECO reused, 8 threads
+     - shift trim with 1.0 ps of route allowance, sign-off; SIGNOFF PASS, 27 passed; every own check passes; SS gaps 204.5, 202.6, 202.8 ps, span 890.6 ps, spread 74.4 ps
+     - +27.8
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 6,584.7
+     - :doc:`closure_classes`
