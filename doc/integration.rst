@@ -9,13 +9,13 @@ provide, and what the block assumes of its neighbours. The behaviour at the
 ports and registers is specified in *Zambezi-PCT interface*, and the sizes,
 budgets and margins are derived in *Zambezi-PCT specification*.
 
-These notes describe release 1.2, the layout of run signoff-31 (built at
-commit f651882, views and release bars at commit f73574d), and its figures
+These notes describe release 1.3, the layout of run signoff-33 (built at
+commit 829bb6e, views and release bars at commit 69665aa), and its figures
 are those of that run unless a section names another. The views were written
-from that layout by ``make views``. Release 1.2 passes the sign-off command,
+from that layout by ``make views``. Release 1.3 passes the sign-off command,
 its release bars included, and every figure that the specification's own
-checks measure. Releases 1.1 (run signoff-21) and 1.0 (run signoff-12) are
-superseded.
+checks measure. Releases 1.2 (run signoff-31), 1.1 (run signoff-21) and 1.0
+(run signoff-12) are superseded.
 
 Outline
 -------
@@ -161,27 +161,27 @@ Power).
      - Current a rail at 0.7 V
      - Run
    * - Functional, full-rate merge traffic over 306.9 to 2,658.9 ns
-     - 55.6 mW
+     - 55.5 mW
      - about 79 mA
-     - signoff-31
+     - signoff-33
    * - Shift at 200 MHz, every flip-flop output toggling in half the cycles,
        macros at 0.1 mW each
      - 8.14 mW
      - about 12 mA
-     - own shift IR check of signoff-31
+     - own shift IR check of signoff-33
 
 The functional figure is the mean over the workload's window, and the shift
 figure a vectorless estimate. The functional figure takes the line-buffer
 macros at their Liberty views' 3.592 mW each, 2.4 times their specified
-1.5 mW; with every macro at its specified power the workload draws 36.8 mW
-(run signoff-31). The current is the power over the 0.7 V supply
+1.5 mW; with every macro at its specified power the workload draws 36.7 mW
+(run signoff-33). The current is the power over the 0.7 V supply
 that the sign-off IR analysis takes. The functional figure rests on the
 macros' typical-only view and their specified power, so it is an estimate. The
 corner of either power figure, the peak current and the share of each bump are
 not defined. The static drop at the functional workload is 1.34% on VDD, worst
 at ``u_line_buffer.g_macro[8]`` (138.66, 62.02) µm, and 1.97% on VSS, worst
 at ``u_line_buffer.g_macro[4]`` (147.02, 15.19) µm, against the 2.4% limit;
-in shift it is 0.24% and 0.28% (run signoff-31).
+in shift it is 0.24% and 0.28% (run signoff-33).
 
 Clocks
 ------
@@ -266,12 +266,12 @@ this order with gaps of at least 200 ps and a span of at most 900 ps. At the
 275 ps spacing each adjacent pair of groups, and groups 3 and 0, may then take
 75 ps from the latest arrival of one to the earliest of the other, each
 measured from its edge (*Zambezi-PCT specification*, section Test). The same
-edges serve SS and FF. On the routed trees of run signoff-31, with 5% of
+edges serve SS and FF. On the routed trees of run signoff-33, with 5% of
 on-chip variation each way, the groups' mean insertion from the scan clock
-port is 327.1 to 331.7 ps at SS and 205.9 to 209.2 ps at FF, and the skew
-inside a group 20.1 to 27.1 ps at SS and 18.5 to 33.1 ps at FF. Each group's
-arrival window, earliest to latest from its own edge, is 67.7 to 73.2 ps at
-SS and 45.1 to 59.7 ps at FF.
+port is 326.2 to 332.3 ps at SS and 205.3 to 209.9 ps at FF, and the skew
+inside a group 18.8 to 27.1 ps at SS and 18.3 to 26.3 ps at FF. Each group's
+arrival window, earliest to latest from its own edge, is 68.1 to 74.4 ps at
+SS and 46.1 to 53.1 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -283,17 +283,17 @@ SS and 45.1 to 59.7 ps at FF.
      - Span
      - Spread
    * - SS
-     - 204.1 ps
-     - 205.6 ps
-     - 201.6 ps
-     - 893.1 ps
-     - 73.4 ps
+     - 204.5 ps
+     - 202.6 ps
+     - 202.8 ps
+     - 890.6 ps
+     - 74.4 ps
    * - FF
-     - 228.2 ps
-     - 227.5 ps
-     - 221.5 ps
-     - 881.4 ps
-     - 59.7 ps
+     - 228.6 ps
+     - 225.2 ps
+     - 224.0 ps
+     - 875.8 ps
+     - 54.6 ps
    * - Limit
      - at least 200 ps
      - at least 200 ps
@@ -301,11 +301,12 @@ SS and 45.1 to 59.7 ps at FF.
      - at most 900 ps
      - at most 75 ps
 
-The room is 1.6 ps at SS, in the gap from group 2 to 3 and in the spread, so
-a tester whose edges stray from the 275 ps spacing by more than that
-misses the specification at SS. Groups 0 to 2 reach their muxes through a
-string of one or two delay buffers beside the scan clock pin, and group 3
-through a ``BUFx4f`` port buffer that drives both its muxes. These cells
+The room is 0.6 ps at SS, in the spread, which group 2's own window of
+74.4 ps sets. The gaps have 2.6 ps of room or more, so a tester whose edges
+stray from the 275 ps spacing by more than that misses the specification at
+SS. Groups 0 to 2 reach their muxes through a string of one or two delay
+buffers beside the scan clock pin, and group 3 through a ``BUFx8`` port
+buffer that drives both its muxes. These cells
 carry the scan clocks only, and the pins are where release 1.1 had them.
 
 Port timing budgets
@@ -454,7 +455,11 @@ it is timed into the core clock's flip-flops against ``core_clk`` and into the
 fabric clock's flip-flops against ``ahb_hclk``, and in shift against
 ``scan_clk0``. ``ahb_hresetn`` is timed against ``ahb_hclk`` in capture and
 against ``scan_clk3`` in shift. The budgets are those above, and in capture a
-tester must keep ``core_rst_n`` within the budget of both clocks.
+tester must keep ``core_rst_n`` within the budget of both clocks. On the
+layout of run signoff-33 (commit 829bb6e) the six fabric-clock endpoints of
+``core_rst_n`` in capture have at least +22.0 ps of hold at FF and +42.0 ps
+at SS, both at ``u_core_port_reset_sync.stage1``, and +2,178.5 ps of setup
+or more at SS.
 
 Test
 ----
@@ -497,8 +502,8 @@ under ``doc/handoff``. Each line gives the chain, the position (0 next to
 ``scan_in``), the instance and the group. The chains are stitched by location
 at placement, so the description belongs to one placement. The committed copy
 is that of the current flow, whose chains are those of runs signoff-25 to
-signoff-31 and so of release 1.2 (equal line for line to the chains of
-signoff-31), and CI compares it with each new placement. The description of
+signoff-33 and so of releases 1.2 and 1.3 (equal line for line to the
+chains of signoff-33), and CI compares it with each new placement. The description of
 release 1.1 is the one at commit f6fdb21.
 A netlist and its chain description must therefore come from the same run.
 ``make scan-description`` writes the description from the placement in
@@ -519,7 +524,7 @@ length earlier, inverted for a chain of odd length. No delays are read, so the
 simulation checks the connection and the order of the chains and not their
 timing. The result is written to ``build/ownchecks/scan_shift/run.log`` and
 passes with ``scan_shift_tb: PASS``. All 16 chains passed on the final
-netlist of run signoff-31.
+netlist of run signoff-33.
 
 Test patterns, fault coverage and a memory test of the macros are not defined
 in the repository.
@@ -672,15 +677,15 @@ the sign-off run are written from the floorplan's bumps
 (``build/flow/bumps.csv``) by ``scripts/power_sources.py``. ``make signoff``
 fails when the committed sources differ from the bumps.
 
-The views of release 1.2 were written from the layout of run signoff-31 at
-commit f73574d, where every stage of the flow was reused by content, each
+The views of release 1.3 were written from the layout of run signoff-33 at
+commit 69665aa, where every stage of the flow was reused by content, each
 corner's timing model in a session of its own. They are an abstract of
 152.28 × 152.28 µm with 1,881 pins, timing models with 1,879 signal pins and
-3,158 arcs at 0.63 V (SS), 0.7 V (TT) and 0.77 V (FF), a netlist of 43,318
-instances without fillers, taps and decaps, the SPEF of 44,790 nets, the mode
-constraints and the constraints written out for each mode and corner. All
-1,881 pins of its abstract, VDD and VSS included, equal those of release
-1.1's abstract shape for shape.
+3,158 arcs at 0.63 V (SS), 0.7 V (TT) and 0.77 V (FF), a netlist of 43,028
+instances without fillers, taps and decaps, the SPEF of 44,500 nets, the mode
+constraints and the constraints written out for each mode and corner. The
+pins come from a floorplan stage whose inputs are those of release 1.2; the
+two abstracts were not compared shape for shape.
 
 The views have these limits:
 
@@ -699,20 +704,20 @@ The views have these limits:
 Open items
 ----------
 
-Release 1.2, the layout of run signoff-31, passes the sign-off command with
+Release 1.3, the layout of run signoff-33, passes the sign-off command with
 its release bars: setup, hold in every mode and corner, slew, capacitance
 and fanout, the clocks' slew and port skew, the supply grid, the drop, LVS,
 DRC, the equivalence and the benches. Every figure that the project's own
 scripts measure passes too: the shift-group arrivals at SS and FF, the macro
-clock lead (worst -49.1 ps at FF), chains, hold-buffer area, Vt mix, the
+clock lead (worst -20.2 ps at FF), chains, hold-buffer area, Vt mix, the
 shift and functional drop, the utilization of the L (55.7%), the scan shift
 simulation and the four-state reset simulation. ``signoff/pending`` is empty.
 
-The margins are small. The worst setup slack is +10.8 ps (func SS) and the
-worst hold slack +1.2 ps (func and capture FF), against +13.7 and +2.7 ps on
-release 1.1, and the shift arrivals have 1.6 ps of room at SS. A parent
+The margins are small. The worst setup slack is +27.8 ps (func SS) and the
+worst hold slack +3.2 ps (func and capture FF), against +10.8 and +1.2 ps on
+release 1.2, and the shift arrivals have 0.6 ps of room at SS. A parent
 that times the block flat with its own tree may read hold inside the block a
-few ps worse than the block's own timing, so at +1.2 ps it should time hold
+few ps worse than the block's own timing, so at +3.2 ps it should time hold
 into the block's registers flat at FF before it takes the timing models'
 hold arcs as they stand. Every timing,
 power and drop figure that includes a macro rests on the macros' typical-only

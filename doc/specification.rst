@@ -1140,7 +1140,7 @@ Budgets measured by the project
 
 The sign-off command does not measure the following figures, and the
 project's scripts and reports give them. The figures are those of run
-signoff-31 (commit f651882), the layout of release 1.2.
+signoff-33 (commit 829bb6e), the layout of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -1158,29 +1158,29 @@ signoff-31 (commit f651882), the layout of release 1.2.
    * - Shift-group arrivals at SS and FF with OCV
      - Order of the groups kept, gaps of 200 ps or more, span of 900 ps or
        less, spread of 75 ps or less
-     - order kept; gaps 204.1, 205.6 and 201.6 ps, span 893.1 ps, spread
-       73.4 ps at SS; gaps 228.2, 227.5 and 221.5 ps, span 881.4 ps, spread
-       59.7 ps at FF
+     - order kept; gaps 204.5, 202.6 and 202.8 ps, span 890.6 ps, spread
+       74.4 ps at SS; gaps 228.6, 225.2 and 224.0 ps, span 875.8 ps, spread
+       54.6 ps at FF
    * - Chain lengths
      - 16 chains within 2% of the mean
      - 532 to 533
    * - Hold-buffer area
      - under 8% of the cell area
-     - 4.64%
+     - 4.15%
    * - SLVT share
      - 28% of the cells or less
-     - 6.0%
+     - 6.2%
    * - Clock skew, insertion delay and macro clock lead
      - lead of -110 ps or more at FF
-     - lead -49.1 ps at worst (``u_line_buffer.g_macro[0]`` ``wclk``);
-       insertion 327.1 to 331.7 ps and skew 20.1 to 27.1 ps by group at SS
+     - lead -20.2 ps at worst (``u_line_buffer.g_macro[1]`` ``rclk``);
+       insertion 326.2 to 332.3 ps and skew 18.8 to 27.1 ps by group at SS
    * - Static IR drop of the shift workload
      - 2.4% of each rail
      - 0.24% and 0.28% (OpenROAD's grid analysis, macros at 0.1 mW)
    * - Static IR drop of the functional workload with each macro at its
        specified power
      - 2.4% of each rail
-     - 0.88% and 0.81% (OpenROAD's grid analysis on the sign-off run's
+     - 0.85% and 0.81% (OpenROAD's grid analysis on the sign-off run's
        instance power, estimate)
    * - Scan shift simulation on the final netlist
      - all chains shift their patterns through

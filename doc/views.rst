@@ -83,7 +83,8 @@ layers (LVTN, LVTP, SLVTN, SLVTP and M1 to M9), and none of the 20,781 shapes
 of the block lies in the notch. On that of run signoff-21 (release 1.1) it
 blocks the same 13 layers, and the 20,535 shapes lie clear of the notch, and
 on that of run signoff-31 (release 1.2) the same 13 layers with 18,948 shapes
-clear of it.
+clear of it. On that of run signoff-33 (release 1.3, views at commit
+69665aa) it blocks the same 13 layers with 19,184 shapes clear of it.
 
 The kit's technology LEF defines no OVERLAP layer, so the outline cannot be
 given as an overlap shape: an obstruction on ``OVERLAP`` reads with the

@@ -1092,3 +1092,13 @@ without taps and macros. A dash means the stage did not produce the figure.
      - 0
      - 6,584.7
      - :doc:`closure_classes`
+   * - release-1.3
+     - 69665aa, clean checkout in the project's folder, build of signoff-33, 4 and 6 threads
+     - release bars, a second make signoff and views; SIGNOFF PASS, 29 passed, every own check passes
+     - +27.8
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 6,584.7
+     - :doc:`release_1_3`
