@@ -11,7 +11,8 @@ a review of the restated shift stagger (specification, section Test)
 gave findings 17 to 24, and reviews of the clock ECO and of the leaf split
 and the area recovery on the routed design gave findings 25 to 34 and 35 to
 51, and a review of the shift trim after the hold ECO gave findings 52 to 67.
-Finding 68 comes from run signoff-32 (``runs/closure_classes.rst``).
+Finding 68 comes from run signoff-32 (``runs/closure_classes.rst``), and
+finding 69 from a case of a core reset in capture mode.
 
 .. list-table::
    :header-rows: 1
@@ -207,8 +208,9 @@ Second review
      - high
      - Each reset lasts at least 20 ns, which covers the round trip through
        both synchronizers (15.1 ns for the core reset, 18.7 ns for the fabric
-       reset). No request is raised while the acknowledge is high or while
-       the core is seen in reset.
+       reset), and in test mode 8 cycles of the slower clock (finding 69).
+       No request is raised while the acknowledge is high or while the core
+       is seen in reset.
      - ``test=reset_core``, ``test=reset_fabric``, ``test=reset_both``
      - run, passes (commit 5a7e441)
    * - 15
@@ -781,3 +783,17 @@ the stage before its commit, the hold ECO and the shift-arrival report.
        gaps, the span and the spread between two groups.
      - Shift trim report; own shift-arrival check
      - fixed in 829bb6e
+   * - 69
+     - The minimum length of each reset was derived in the functional clocks
+       only. In test mode the reset synchronizers are bypassed but the
+       crossings keep theirs, and at the 5.0 ns capture clocks the core sees
+       the request withdrawn up to 3 fabric and 2 core periods (25 ns) after
+       ``core_rst_n`` falls. After a core reset of 20 ns, a write that ended
+       with ERROR can take effect.
+     - high
+     - The specification derives each reset's minimum in the capture clocks
+       too, and the interface gives 8 cycles of the slower clock in test mode
+       (40 ns at 5.0 ns) for both resets. The design is unchanged.
+     - none run: ``test=reset_core`` applies its core reset in test mode
+       at the functional clocks with no AHB transfer in flight
+     - documents changed; open for a test at the capture clocks

@@ -434,11 +434,13 @@ the fabric clock. ``ahb_hresetn`` must be released synchronously to
      - Minimum length
      - Condition
    * - ``core_rst_n``
-     - 20 ns
-     - Both clocks running. The handshake needs 15.06 ns to settle.
+     - 20 ns (in test mode, 8 cycles of the slower clock)
+     - Both clocks running. The handshake needs 15.06 ns to settle, and 40 ns
+       at the 5.0 ns capture clocks.
    * - ``ahb_hresetn``
-     - 20 ns (10 fabric cycles)
-     - Both clocks running. The handshake needs 18.71 ns to settle.
+     - 20 ns (10 fabric cycles; in test mode, 8 cycles of the slower clock)
+     - Both clocks running. The handshake needs 18.71 ns to settle, and 40 ns
+       at the 5.0 ns capture clocks.
 
 When both resets are applied together, ``core_rst_n`` must rise no later than
 ``ahb_hresetn``. After ``core_rst_n`` rises, ``wb_ready`` first rises within

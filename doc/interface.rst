@@ -607,7 +607,8 @@ Resets
      - Minimum length
      - Effect
    * - ``core_rst_n``
-     - 20 ns, both clocks running
+     - 20 ns, both clocks running (in test mode, 8 cycles of the slower
+       clock)
      - Every entry freed, containment clear, every register at 0 (``ID``,
        the ``ENTRIES`` field and the copy registers ``LOG_DATA0`` to
        ``LOG_DATA3``, ``ERRSRC_DATA0`` and ``ERRSRC_DATA1`` aside), credits
@@ -616,14 +617,15 @@ Resets
        response, and consumer-log and error-source records written before the
        reset can still be copied out.
    * - ``ahb_hresetn``
-     - 20 ns (10 fabric cycles), both clocks running
+     - 20 ns (10 fabric cycles), both clocks running (in test mode, 8
+       cycles of the slower clock)
      - The fabric side returns to idle. Core state is kept.
 
-A core reset of 20 ns holds the core in reset long enough for the fabric side
-to see it and withdraw any request, and for the core to see that withdrawal,
-so a request is never served after the core reset ends. A fabric reset of 20 ns
-lets the core see the request withdrawn and drop its acknowledge before the
-fabric side can send a new request.
+A core reset of its minimum length holds the core in reset long enough for
+the fabric side to see it and withdraw any request, and for the core to see
+that withdrawal, so a request is never served after the core reset ends. A
+fabric reset of its minimum length lets the core see the request withdrawn and
+drop its acknowledge before the fabric side can send a new request.
 
 While the core domain is in reset, ``rr_ready`` and ``wb_ready`` are low and
 no credit is returned.

@@ -707,6 +707,49 @@ counted.
 The minimum length of each reset is 20 ns, with both clocks running. It leaves
 4.9 ns of margin on the core reset and 1.3 ns on the fabric reset, to which the
 uncounted release of the fabric synchronizer adds at least two fabric cycles.
+
+In test mode the reset synchronizers are bypassed, so each domain takes its
+reset at the first edge of its clock, while the request, acknowledge and
+core-reset crossings keep their two-stage synchronizers, whose stages take no
+reset. Counted the same way in the capture clocks, both at 5.0 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Core reset (``core_rst_n``), test mode
+     - ns
+   * - The core takes the core reset at its first edge (1 core cycle)
+     - 5.0
+   * - The fabric side sees the core in reset (3 fabric cycles)
+     - 15.0
+   * - The fabric side drops its request (1 fabric cycle)
+     - 5.0
+   * - The core sees the request low (3 core cycles)
+     - 15.0
+   * - Total
+     - 40.0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Fabric reset (``ahb_hresetn``), test mode
+     - ns
+   * - The request register is reset at the first fabric edge (1 fabric cycle)
+     - 5.0
+   * - The core sees the request low (3 core cycles)
+     - 15.0
+   * - The core drops its acknowledge (1 core cycle)
+     - 5.0
+   * - The fabric side sees the acknowledge low (3 fabric cycles)
+     - 15.0
+   * - Total
+     - 40.0
+
+Each count is 4 core and 4 fabric cycles, so in test mode the minimum length
+of each reset is 8 cycles of the slower clock, 40 ns at the 5.0 ns capture
+clocks, with both clocks running.
 Gated registers take their reset at the first core edge of the reset, because
 their gates open with it. The outcome of each reset, alone or together with the
 other, is given in *Zambezi-PCT interface*, section Resets.

@@ -153,12 +153,21 @@ Open:
   and 66 (shift trim: a string of three or more cells stops the stage, and the
   clock ECO keeps its own copy of the tree walk) have no change yet. The
   design review lists each.
+- Review finding 69: the interface gives each reset a minimum of 8 cycles of
+  the slower clock in test mode, derived in the specification, section Resets,
+  but no test applies a core reset across an AHB transfer at the 5.0 ns
+  capture clocks.
 - The bench catches every mutant of the sign-off draw and 29 of 30 and 20 of
   20 of a second draw (seed 2, run mutants-2). The one survivor,
   `u_consumer_log.rd_done` stuck at 1, brings forward the completion of a
   register copy by a fabric cycle or two, which the interface does not specify
   exactly, so no register read changes. Shift itself is simulated only on the
   netlist, since the RTL has no chains.
+
+Since release 1.3: the interface, the specification and the integration
+notes give each reset's minimum length in test mode, 8 cycles of the slower
+clock, since the crossings keep their synchronizers there (finding 69 of the
+design review). The layout is unchanged.
 
 Since release 1.2: in capture `core_rst_n` is timed against `ahb_hclk` too,
 with hold-only exceptions between the clocks through the port, and the flow
